@@ -66,3 +66,8 @@ min    = 11080
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 32
+
+# Outline fixed at RTL freeze: 3:2 rectangle at 52 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 1562437

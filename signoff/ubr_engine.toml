@@ -183,11 +183,8 @@ reason = "scan flops replace the registers after the floorplan and the chains ar
 # Outline frozen at RTL freeze
 # -----------------------------------------------------------------------------
 
-# Cells after scan and the six macros at 52 % utilization and 3:2
-[[goal]]
-figure = "die_area_um2"
-max    = 1562437
-
+# Cells after scan and the six macros at 52 % utilization and 3:2. The die
+# area goal stands in the limits file.
 [[goal]]
 figure = "core_area_um2"
 max    = 1504545
