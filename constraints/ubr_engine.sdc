@@ -50,9 +50,10 @@ if {$SIGNOFF_MODE eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 } else {
-  # The tester holds both test inputs high while it shifts. Scan muxes select
-  # the chains, clock gates are forced open and the memories are disabled.
-  set_case_analysis 1 [get_ports scan_en]
+  # The tester holds scan_mode high for the whole test, so the reset
+  # synchronizers are bypassed and the memories are disabled. scan_en stays
+  # free and is timed below, so shift, capture and the enable tree to every
+  # scan flop and clock gate are all checked at the test period.
   set_case_analysis 1 [get_ports scan_mode]
 }
 
@@ -141,6 +142,28 @@ set_input_delay  {*}$ring_outside -max 16.0 [get_ports $ring_scan_in]
 set_input_delay  {*}$ring_outside -min 0.0  [get_ports $ring_scan_in]
 set_output_delay {*}$ring_outside -max 16.0 [get_ports $ring_scan_out]
 set_output_delay {*}$ring_outside -min 0.0  [get_ports $ring_scan_out]
+
+# The scan enable reaches flops and clock gates of both clocks, so it carries
+# the shift budget against each. In functional mode it is held low above.
+if {$SIGNOFF_MODE eq "shift"} {
+  set shift_period 40.0
+  set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0  [get_ports scan_en]
+  set_input_delay {*}$ring_outside -max 16.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$ring_outside -min 0.0  -add_delay [get_ports scan_en]
+
+  # Each clock's delay is the budget for the flops and gates of that clock.
+  # Crossed over, the pairs would take the one-cycle crossing bound below,
+  # which a tester input that settles a whole test cycle before capture
+  # never needs. They are bounded by the test period instead.
+  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  # No hold check on the crossed pair, core_clk budget at ring_clk flops
+  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+  # The ring_clk budget at core_clk flops and gates, bounded alike
+  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  # No hold check on the crossed pair, ring_clk budget at core_clk flops
+  set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+}
 
 # -----------------------------------------------------------------------------
 # Clock domain crossings

@@ -4,6 +4,7 @@
 
 # Sourced by the routed-layout checks. Needs ROUTED_DEF, SPEF and
 # CHECK_CORNER (slow or fast), and a proc fail that ends the check.
+# CHECK_MODE selects the constraints' mode, func unless given.
 
 foreach name {ROUTED_DEF SPEF CHECK_CORNER} {
   if {![info exists ::env($name)]} {
@@ -48,10 +49,13 @@ read_def $::env(ROUTED_DEF)
 read_spef $::env(SPEF)
 
 # ----------------------------------------------------------------------------
-# Constraints of the functional mode, with the corner's derates
+# Constraints of the mode, with the corner's derates
 # ----------------------------------------------------------------------------
 
 set ::SIGNOFF_MODE   func
+if {[info exists ::env(CHECK_MODE)]} {
+  set ::SIGNOFF_MODE $::env(CHECK_MODE)
+}
 set ::SIGNOFF_CORNER $cell_corner
 set ::SIGNOFF_ROLE   $corner
 set ::clock_tree_built 1

@@ -42,11 +42,13 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 # Fanout and crossing bound
 # -----------------------------------------------------------------------------
 
-# The kit's fanout limit, which the SDC sets on the whole design, and the
-# bound of one core_clk period on every crossing and reset input
+# The kit's fanout limit, which the SDC sets on the whole design. Every
+# crossing and reset input is bounded by one core_clk period (7.52 ns) in
+# the SDC. The longest bound is the 40 ns test period on the scan enable's
+# crossed clock pairs in shift mode.
 [timing]
 max_fanout   = 8
-max_delay_ns = 7.52
+max_delay_ns = 40.0
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the locked functional ones
@@ -103,6 +105,12 @@ input_ns = [0.0, 16.0]
 name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
+
+# The scan enable is timed while shifting, against both clocks
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
 
 # Loads and drivers
 [[timing.port]]
