@@ -304,10 +304,13 @@ puts [exec cat $report_dir/scan_chains.txt]
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# The enable is a constant in both timed modes, so the tree that placement
-# has built for it is taken out and a plain one is grown here: the loads are
-# split along their wider spread until no group holds more than the fanout
-# limit, and each group is driven by a buffer at its centre.
+# The enable is a constant in the functional mode that the flow times, so
+# the tree that placement has built for it is taken out and a plain one is
+# grown here: the loads are split along their wider spread until no group
+# holds more than the fanout limit, and each group is driven by a buffer at
+# its centre. The buffers are kept from resizing, because timing repair in
+# the functional mode sees a constant net and shrank the root to the
+# smallest buffer.
 set enable_master [$db findMaster $scan_enable_buffer]
 set enable_net    [[$block findBTerm $scan_enable_port] getNet]
 
@@ -372,6 +375,7 @@ foreach iterm $enable_loads {
 }
 set level 0
 set enable_buffers 0
+set enable_instances {}
 while {[llength $level_loads] > $max_fanout} {
   set next_loads {}
   set index 0
@@ -394,6 +398,7 @@ while {[llength $level_loads] > $max_fanout} {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend enable_instances $buffer
     lappend next_loads [list [$buffer findITerm A] $x $y]
     incr index
     incr enable_buffers
@@ -410,6 +415,9 @@ foreach net $old_nets {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
   }
+}
+foreach buffer $enable_instances {
+  $buffer setDoNotTouch 1
 }
 puts "scan enable: [llength $enable_loads] loads, $enable_buffers buffers in $level levels"
 
