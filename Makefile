@@ -22,7 +22,7 @@ SCAN_OUT_PORT := scan_out
 include $(wildcard tools/*.mk)
 
 .PHONY: all synth floorplan scan pdn place cts repair route gds ci-flow equivalence early check-floorplan \
-        check-clocks check-slew check-trunks report-scan-enable checks signoff signoff-timing picture clean
+        check-clocks check-slew check-trunks report-test-inputs checks signoff signoff-timing picture clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -192,14 +192,15 @@ check-trunks: $(ROUTED) grade/trunk_report.tcl grade/clock_nets.tcl
 	  grep -v "^\[" $(CHECKS)/trunk_report.log | tail -4
 	grep -q "^TRUNK PASS" $(CHECKS)/trunk_report.log
 
-# Worst scan_en setup and hold paths of the shift mode at both corners, for
-# the run records. The report fails only when it cannot run.
-report-scan-enable: $(SPEF_DIR)/slow.spef $(SPEF_DIR)/fast.spef scripts/scan_enable_report.tcl scripts/routed_session.tcl
+# Worst setup and hold paths of the shift mode from scan_en and the raw
+# resets at both corners, for the run records. The report fails only when
+# it cannot run.
+report-test-inputs: $(SPEF_DIR)/slow.spef $(SPEF_DIR)/fast.spef scripts/test_input_report.tcl scripts/routed_session.tcl
 	status=0; for corner in $(CORNERS); do \
 	  ROUTED_DEF=$(ROUTED) SPEF=$(SPEF_DIR)/$$corner.spef CHECK_CORNER=$$corner CHECK_MODE=shift \
-	    $(OPENROAD) -exit -no_splash -no_init scripts/scan_enable_report.tcl > $(CHECKS)/scan_enable_$$corner.log 2>&1 || status=1; \
-	  grep "^SCAN ENABLE" $(CHECKS)/scan_enable_$$corner.log; \
-	  test $$(grep -c "^SCAN ENABLE $$corner" $(CHECKS)/scan_enable_$$corner.log) -eq 4 || status=1; \
+	    $(OPENROAD) -exit -no_splash -no_init scripts/test_input_report.tcl > $(CHECKS)/test_inputs_$$corner.log 2>&1 || status=1; \
+	  grep "^TEST INPUT" $(CHECKS)/test_inputs_$$corner.log; \
+	  test $$(grep -c "^TEST INPUT $$corner" $(CHECKS)/test_inputs_$$corner.log) -eq 12 || status=1; \
 	done; exit $$status
 
 # The placed-design check holds utilization at placement start to the

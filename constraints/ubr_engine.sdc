@@ -143,26 +143,31 @@ set_input_delay  {*}$ring_outside -min 0.0  [get_ports $ring_scan_in]
 set_output_delay {*}$ring_outside -max 16.0 [get_ports $ring_scan_out]
 set_output_delay {*}$ring_outside -min 0.0  [get_ports $ring_scan_out]
 
-# The scan enable reaches flops and clock gates of both clocks, so it carries
-# the shift budget against each. In functional mode it is held low above.
+# While shifting and capturing, the tester drives the scan enable and both
+# raw resets, which then act directly, as timed inputs within the scan
+# budget. Each reaches flops or clock gates of both clocks (the resets through
+# the crossing-reset flag), so each carries the budget against both. In
+# functional mode the enable is held low above and the resets are
+# asynchronous inputs below.
 if {$SIGNOFF_MODE eq "shift"} {
-  set shift_period 40.0
-  set_input_delay {*}$core_outside -max 16.0 [get_ports scan_en]
-  set_input_delay {*}$core_outside -min 0.0  [get_ports scan_en]
-  set_input_delay {*}$ring_outside -max 16.0 -add_delay [get_ports scan_en]
-  set_input_delay {*}$ring_outside -min 0.0  -add_delay [get_ports scan_en]
+  set shift_period  40.0
+  set tester_inputs [get_ports {scan_en core_rst_n ring_rst_n}]
+  set_input_delay {*}$core_outside -max 16.0 $tester_inputs
+  set_input_delay {*}$core_outside -min 0.0  $tester_inputs
+  set_input_delay {*}$ring_outside -max 16.0 -add_delay $tester_inputs
+  set_input_delay {*}$ring_outside -min 0.0  -add_delay $tester_inputs
 
-  # Each clock's delay is the budget for the flops and gates of that clock.
+  # Each clock's delay is the budget for the registers of that clock.
   # Crossed over, the pairs would take the one-cycle crossing bound below,
   # which a tester input that settles a whole test cycle before capture
   # never needs. They are bounded by the test period instead.
-  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  # No hold check on the crossed pair, core_clk budget at ring_clk flops
-  set_false_path -hold -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-  # The ring_clk budget at core_clk flops and gates, bounded alike
-  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-  # No hold check on the crossed pair, ring_clk budget at core_clk flops
-  set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks core_clk] -through $tester_inputs -to [get_clocks ring_clk]
+  # No hold check on the crossed pair, core_clk budget at ring_clk registers
+  set_false_path -hold -from [get_clocks core_clk] -through $tester_inputs -to [get_clocks ring_clk]
+  # The ring_clk budget at core_clk registers, bounded alike
+  set_max_delay $shift_period -ignore_clock_latency -from [get_clocks ring_clk] -through $tester_inputs -to [get_clocks core_clk]
+  # No hold check on the crossed pair, ring_clk budget at core_clk registers
+  set_false_path -hold -from [get_clocks ring_clk] -through $tester_inputs -to [get_clocks core_clk]
 }
 
 # -----------------------------------------------------------------------------
@@ -189,14 +194,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 
-# Both resets assert without a clock and are released through synchronizers,
-# or act directly while scan_mode bypasses these. One core_clk period lets a
-# bypassed release reach every register within one cycle.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# No hold check on the asynchronous reset inputs
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# In functional mode both resets assert without a clock and are released
+# through synchronizers. One core_clk period bounds every path from them.
+if {$SIGNOFF_MODE eq "func"} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+  # No hold check on the asynchronous reset inputs
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# The zero input delays only tie each reset to its own clock for check_setup.
-# The bound above replaces every check that they would start.
-set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+  # The zero input delays only tie each reset to its own clock for
+  # check_setup. The bound above replaces every check that they would start.
+  set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+  set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
+}

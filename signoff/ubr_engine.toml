@@ -106,9 +106,20 @@ name      = "scan_out*"
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
 
-# The scan enable is timed while shifting, against both clocks
+# The scan enable and both raw resets are timed tester inputs in shift mode,
+# against both clocks
 [[timing.port]]
 name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name     = "ring_rst_n"
 modes    = ["shift"]
 input_ns = [0.0, 16.0]
 
