@@ -67,9 +67,9 @@ register with only buffers between the register and the pin.
    ``scan_out``         out  12     south  per chain   scan chain outputs
    ===================  ===  =====  =====  ==========  =================================
 
-In functional use ``scan_en`` and ``scan_mode`` are held low. The scan chains
-are inserted at layout, so in the RTL ``scan_in`` is unread and ``scan_out``
-is driven low.
+In functional use ``scan_en`` and ``scan_mode`` are held low, and section 7
+gives their use in test. The scan chains are inserted at layout, so in the
+RTL ``scan_in`` is unread and ``scan_out`` is driven low.
 
 When ``stk_valid`` is low, ``stk_slot``, ``stk_i`` and ``stk_q`` are zero.
 When ``ring_out_valid`` is low, ``ring_out_sof`` and ``ring_out_data`` are
@@ -79,7 +79,8 @@ zero.
 ===================
 
 ``core_clk`` and ``ring_clk`` are asynchronous to each other. Each reset acts
-on its own domain.
+on its own domain. This section holds with ``scan_mode`` low. With
+``scan_mode`` high the resets act as given in 7.3 and 7.6.
 
 3.1 Core reset
 --------------
@@ -489,7 +490,165 @@ takes effect in the cycle it executes. The order of two frames is kept.
 7 Test mode
 ===========
 
-With ``scan_mode`` high the reset synchronizers are bypassed (the raw resets
-act directly) and every memory enable is held low. Clock gates are enabled by
-``scan_en``. Each scan chain holds registers of one clock only. Nothing in
-this document applies with ``scan_mode`` high.
+With ``scan_mode`` high the block is in test mode. ``scan_en`` then selects
+shift (high), in which every register shifts along its scan chain, or capture
+(low), in which the block works as in sections 3 to 6 with the differences
+given here. Test mode bypasses the reset synchronizers, holds every memory
+enable low and opens the clock gates while ``scan_en`` is high.
+
+7.1 Tester conditions
+---------------------
+
+The tester holds the inputs of the block as given in the table below.
+
+.. table:: Tester conditions
+
+   ================  ============================================================
+   input             condition
+   ================  ============================================================
+   ``scan_mode``     high for the whole test, from before the first shift to
+                     after the last capture
+   ``scan_en``       high while shifting and low for capture, lowered at least
+                     one shift cycle before the capture edge and raised after it
+   ``core_clk``      40 ns while shifting
+   ``ring_clk``      40 ns while shifting
+   ``core_rst_n``    high while shifting
+   ``ring_rst_n``    high while shifting
+   ================  ============================================================
+
+In the shift mode of the constraints only ``scan_mode`` is held by case
+analysis. ``scan_en`` is timed as an input against both clocks, with 16 ns of
+the 40 ns cycle taken outside the block.
+
+``scan_mode`` changes only while both resets are low, or while both have been
+high for at least five rising edges of ``core_clk`` and three of ``ring_clk``,
+so that no reset is then passing a synchronizer. Shifting leaves every
+register in an arbitrary state, the crossing-reset flag included. After the
+test, ``scan_mode`` is lowered and both resets are asserted and released as
+in section 3 before the block is used.
+
+7.2 Scan chains
+---------------
+
+The chains are inserted at layout. Each chain holds registers of one clock,
+as given in the table below. While ``scan_en`` is high, every register takes
+the bit of the register before it in its chain, or of ``scan_in`` for the
+first, at each rising edge of its clock. ``chan_*`` and ``ring_in_*`` are then
+not read.
+
+.. table:: Scan chains
+
+   ==========  ============
+   chains      clock
+   ==========  ============
+   0 to 10     ``core_clk``
+   11          ``ring_clk``
+   ==========  ============
+
+7.3 Resets
+----------
+
+In test mode each raw reset bypasses its synchronizer and acts directly, as
+given in the table below. A reset sets the defaults of 3.1 and 3.2.
+
+.. table:: Resets in test mode
+
+   ================  ==================================  ======================================
+   reset             assertion                           release
+   ================  ==================================  ======================================
+   ``core_rst_n``    synchronous, at every rising        synchronous, the first rising edge at
+                     ``core_clk`` edge at which it is    which it is high works normally
+                     low
+   ``ring_rst_n``    asynchronous, ``ring_out_valid``    asynchronous, the word presented at the
+                     low at once                         first rising ``ring_clk`` edge after the
+                                                         rise is registered, decoded and
+                                                         forwarded
+   ================  ==================================  ======================================
+
+The core reset still clears the core registers through their data inputs.
+The first result that it suppresses is therefore the one due in the cycle
+that the first rising edge with ``core_rst_n`` low opens, where
+``stk_valid`` is low. A pulse of ``core_rst_n`` that covers no rising edge of
+``core_clk`` resets no core register, but it does set the crossing-reset flag
+(7.6). With no synchronizer in the way, ``core_rst_n`` must meet setup and
+hold at ``core_clk`` like a data input, and ``ring_rst_n`` must meet recovery
+and removal at ``ring_clk``.
+
+7.4 Memories
+------------
+
+Every memory enable is held low, so no memory is read or written in test
+mode. The memories keep the contents they had when ``scan_mode`` rose,
+through shift, capture and resets. A table write that the ring node accepts
+is executed by the core (5.5) but leaves its memory unchanged.
+
+Because the read data registers see no new memory output, the values of
+``stk_i`` and ``stk_q`` are not defined in test mode. Acceptance of samples
+(4.1, 4.7) and the timing and slot of results (4.2) are unchanged, and
+``stk_slot``, ``stk_i`` and ``stk_q`` are zero while ``stk_valid`` is low.
+
+7.5 Clock gates
+---------------
+
+The four clock gates (the history of each slot, the configuration registers
+and the MAC array) take ``scan_en`` as their test enable. While ``scan_en`` is
+high every gated clock runs. In capture each gate follows its functional
+enable.
+
+7.6 Crossing reset
+------------------
+
+Either reset sets the crossing-reset flag without a clock, as in 3.3. In test
+mode the release of the flag does not wait for the resets to pass a
+synchronizer. The flag is released at the rising ``ring_clk`` edge F that is
+the later of:
+
+* the first rising ``ring_clk`` edge after the later of the two resets rises;
+* the fourth rising ``ring_clk`` edge after the third rising ``core_clk`` edge
+  after the flag was set, when both sides have acknowledged it.
+
+When ``core_clk`` has at least three rising edges in every ``ring_clk`` cycle,
+as at 7.52 ns, the ring node decides frames with the crossing released from
+ring edge F + 3 on. A frame whose address word is registered at F + 2 or
+earlier is refused as during a reset (view ``reset``). With slower core clocks
+the node resumes at the later of F + 3 and the third rising ``ring_clk`` edge
+after the third rising ``core_clk`` edge after F. On the core side the
+crossing reset ends at the third rising ``core_clk`` edge after F, and later
+writes run within the window of 5.5.
+
+At 7.52 ns, a reset held low for at least five ``ring_clk`` cycles has
+completed the handshake before it rises. F is then the first rising
+``ring_clk`` edge after the later reset rises, and the node decides from the
+fourth. The other effects of 3.3 and 5.4 are unchanged: queued writes are
+dropped, the counts of busy-making writes restart, and the view is ``busy``
+until the first status copy with equal counts.
+
+7.7 Ring node
+-------------
+
+In capture the ring node forwards, takes and decides frames as in section 5,
+with the acceptance table of 5.4 and the status of 5.3. Only its release from
+a ring reset (7.3) and the end of the crossing reset (7.6) come earlier than
+with ``scan_mode`` low.
+
+7.8 Outputs
+-----------
+
+What the outputs show in test mode is given in the table below.
+
+.. table:: Outputs in test mode
+
+   ========================  =================================  ================================
+   outputs                   capture (``scan_en`` low)          shift (``scan_en`` high)
+   ========================  =================================  ================================
+   ``stk_valid``,            as in 4.2                          the shifting contents of their
+   ``stk_slot``                                                 registers, with no meaning
+   ``stk_i``, ``stk_q``      zero while ``stk_valid`` is low,   the shifting contents of their
+                             otherwise not defined (7.4)        registers, with no meaning
+   ``ring_out_*``            as in 5.1, with the release of     the shifting contents of their
+                             7.3                                registers, with no meaning
+   ``scan_out[k]``           the last register of chain k       the next bit of chain k after
+                                                                each rising edge of its clock
+   ========================  =================================  ================================
+
+In the RTL, before the chains are inserted, ``scan_out`` is low (section 2).
