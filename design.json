@@ -55,7 +55,8 @@
       "+test=power +core_phase_ns=4.58",
       "+test=enable_window +core_phase_ns=0.33",
       "+test=disable_fade +core_phase_ns=6.91",
-      "+test=saturation +core_phase_ns=2.84"
+      "+test=saturation +core_phase_ns=2.84",
+      "+test=test_mode +core_phase_ns=5.62"
     ]
   },
   "spec": "doc/interface.rst",

@@ -61,6 +61,8 @@ module ubr_tb;
   logic                   ring_out_valid;
   logic                   ring_out_sof;
   logic [15:0]            ring_out_data;
+  logic                   scan_en        = 1'b0;
+  logic                   scan_mode      = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   ubr_engine dut (
@@ -82,8 +84,8 @@ module ubr_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_sof   (ring_out_sof),
     .ring_out_data  (ring_out_data),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
     .scan_in        ({SCAN_CHAINS{1'b0}}),
     .scan_out       (scan_out)
   );
@@ -395,9 +397,15 @@ module ubr_tb;
     end
   end
 
+  // In test mode the memories give no new read data, so only the timing and
+  // slot of a result are known.
+  bit values_undefined = 0;
+
   function automatic bit result_matches(result_t res);
     logic [29:0] seen;
     logic [29:0] want;
+    if (values_undefined && res.valid)
+      return stk_valid === 1'b1 && stk_slot === res.slot && !$isunknown({stk_i, stk_q});
     seen = {stk_valid, stk_slot, stk_i, stk_q};
     want = {res.valid, res.slot, res.i[13:0], res.q[13:0]};
     return seen === want;
@@ -573,8 +581,9 @@ module ubr_tb;
       view_at_edge = view_set;
     end
 
-    // Ring node reset, held through the first two edges after the release.
-    // A pulse that fell wholly since the last edge makes this edge the first.
+    // Ring node reset, held through the first two edges after the release,
+    // or through none in test mode. A pulse that fell wholly since the last
+    // edge makes this edge the first.
     if (!(ring_rst_n === 1'b1))
       ring_rel_edges = 0;
     else if (ring_resets != ring_resets_seen)
@@ -582,7 +591,7 @@ module ubr_tb;
     else if (ring_rel_edges < 1000)
       ring_rel_edges++;
     ring_resets_seen   = ring_resets;
-    node_reset_at_edge = ring_rel_edges <= 2;
+    node_reset_at_edge = ring_rel_edges <= (scan_mode === 1'b1 ? 0 : 2);
 
     for (int n = 3; n > 0; n--) begin
       view_hist[n]    = view_hist[n - 1];
@@ -916,6 +925,9 @@ module ubr_tb;
         fail("bench: a reset fell inside a write's execution window");
       return;
     end
+    // In test mode a table write runs but never reaches its memory
+    if (scan_mode === 1'b1 && f.addr[11:8] inside {4'h1, 4'h2, 4'h4, 4'h5, 4'h6, 4'h7})
+      return;
     first = first_cycle_from(registered + RING_PERIOD);
     last  = last_cycle_to(registered + 3.0 * RING_PERIOD + 6.0 * core_period);
     queue_write_all(f.addr, f.data, first, last);
@@ -2288,6 +2300,271 @@ module ubr_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // Index of the first rising ring edge after time t; edge n sets rcyc to n
+  function automatic longint ring_edge_after(realtime t);
+    return longint'($floor((t - ring_start) / RING_PERIOD)) + 2;
+  endfunction
+
+  // At least 2 ns from every ring clock edge, rising or falling
+  function automatic bit ring_phase_ok(realtime t);
+    realtime since;
+    since = t - ring_start;
+    since = since - RING_PERIOD * $floor(since / RING_PERIOD);
+    return (since > 2.0 && since < RING_PERIOD / 2.0 - 2.0) ||
+           (since > RING_PERIOD / 2.0 + 2.0 && since < RING_PERIOD - 2.0);
+  endfunction
+
+  // At least 1 ns from every rising ring edge
+  function automatic bit clear_of_rising_ring_edge(realtime t);
+    realtime since;
+    since = t - ring_start;
+    since = since - RING_PERIOD * $floor(since / RING_PERIOD);
+    return since >= 1.0 && since <= RING_PERIOD - 1.0;
+  endfunction
+
+  // First ring edge at which the node decides frames with the crossing
+  // released, for a flag set at set_time and the later reset risen at
+  // rise_time. The flag falls on the later of the first ring edge after the
+  // rise and the fourth after the third core edge after the set; the node
+  // sees it three ring edges later.
+  function automatic longint crossing_resume_edge(realtime set_time, realtime rise_time);
+    longint handshake;
+    longint release_edge;
+    handshake    = ring_edge_after(edge_time(first_cycle_from(set_time) + 2)) + 3;
+    release_edge = ring_edge_after(rise_time);
+    if (handshake > release_edge)
+      release_edge = handshake;
+    return release_edge + 3;
+  endfunction
+
+  // Stops at the falling core edge before an edge that delivers a result of slot 0
+  task automatic wait_result_due();
+    longint due;
+    due = traffic_anchor[0] + LATENCY;
+    while (due <= cyc + 1 || !ring_phase_ok(edge_time(due - 1) + core_half))
+      due += ROUND;
+    while (cyc < due - 1)
+      @(negedge core_clk);
+  endtask
+
+  // Reset in test mode, of the ring (kind 0), the core (1), both with the
+  // ring released last (2) or both with the core released last (3). A long
+  // reset lasts about ten ring cycles, and the later release comes 10 ns
+  // after a rising ring edge. A short one is a pulse between two edges of
+  // the clock it resets. A write probe follows, with its address word on the
+  // first edge at which the node works with the crossing released, or on
+  // the edge before, where it must be refused.
+  task automatic test_mode_reset(int kind, bit long_reset, bit accept);
+    bit        core;
+    bit        ring;
+    realtime   width;
+    realtime   set_time;
+    realtime   rise_time;
+    longint    address_edge;
+    longint    next_edge;
+    ring_frame f;
+    ring_word  w;
+
+    core  = kind != 0;
+    ring  = kind != 1;
+    width = core ? 3.0 : 6.0;
+    wait_ring_idle();
+
+    // Assertion
+    if (long_reset && core) begin
+      wait_result_due();
+    end else if (long_reset) begin
+      @(posedge ring_clk);
+      #10.0;
+    end else begin
+      forever begin
+        @(posedge core_clk);
+        if (ring_phase_ok($realtime + 2.0) && ring_phase_ok($realtime + 2.0 + width) &&
+            ring_edge_after($realtime + 2.0) == ring_edge_after($realtime + 2.0 + width) &&
+            clear_of_rising_ring_edge(edge_time(cyc + 3)))
+          break;
+      end
+      #2.0;
+    end
+    set_time = $realtime;
+    if (core) begin
+      core_rst_n = 1'b0;
+      if (long_reset)
+        core_resets.push_back(cyc + 1 - LATENCY);
+    end
+    if (ring) begin
+      ring_rst_n = 1'b0;
+      ring_resets++;
+      err0       = 0;
+      err0_known = 1;
+    end
+    post_views = core && long_reset ? 5'b1 << VIEW_DISABLED : views_of_cands();
+    note_reset_assert();
+
+    // Release
+    if (long_reset) begin
+      repeat (kind >= 2 ? 7 : 10) @(posedge ring_clk);
+      #10.0;
+      if (kind == 2) begin
+        clear_of_core_edge();
+        core_rst_n = 1'b1;
+      end
+      if (kind == 3)
+        ring_rst_n = 1'b1;
+      if (kind >= 2) begin
+        repeat (3) @(posedge ring_clk);
+        #10.0;
+      end
+      if (kind == 0 || kind == 2)
+        ring_rst_n = 1'b1;
+      if (kind == 1 || kind == 3) begin
+        clear_of_core_edge();
+        core_rst_n = 1'b1;
+      end
+    end else begin
+      #(width);
+      if (core)
+        core_rst_n = 1'b1;
+      else
+        ring_rst_n = 1'b1;
+    end
+    rise_time = $realtime;
+
+    // Valid words up to the probe, which the node forwards from the first
+    // edge after the release; the next edge's word is driven at the falling
+    // edge before it
+    address_edge = crossing_resume_edge(set_time, rise_time) - (accept ? 0 : 1);
+    next_edge    = ring_edge_after(rise_time) + (ring_phase() < RING_PERIOD / 2.0 ? 0 : 1);
+    if (address_edge - 1 < next_edge)
+      fail("bench: the probe cannot reach its edge");
+    ring_tx.delete();
+    while (next_edge < address_edge - 1) begin
+      w = new(1, 0, 16'(next_random()), null);
+      ring_tx.push_back(w);
+      next_edge++;
+    end
+    f = make_frame(0, 0, ADDR_TUNE_FREQ, next_random());
+    f.force_outcome = accept ? OUTCOME_ACCEPT : OUTCOME_REFUSE;
+    post_frame(f);
+    wait_frame(f);
+    settle(24);
+    check_status();
+    check_error();
+  endtask
+
+  // Capture in test mode: the direct resets, the crossing release, the ring
+  // node, table writes that are lost, and the return to functional use
+  task automatic run_test_mode();
+    bit accepted;
+    if (3.0 * core_period > RING_PERIOD - 2.0)
+      fail("bench: fewer than three core edges in a ring cycle");
+    bring_up(0);
+    tone_amp  = '{900.0, 1100.0};
+    noise_amp = '{30, 30};
+    start_traffic(4);
+    wait_samples(0, 30);
+    drain_outputs();
+    settle();
+
+    // Enter test mode with both resets high
+    clear_of_core_edge();
+    scan_mode        = 1'b1;
+    values_undefined = 1;
+    start_traffic(4);
+    wait_samples(0, 10);
+    check_status();
+
+    // Short pulses set the crossing flag and reset no core register
+    for (int accept = 0; accept < 2; accept++) begin
+      test_mode_reset(1, 0, accept);
+      test_mode_reset(0, 0, accept);
+      wait_samples(0, 4);
+    end
+
+    // Long resets of each kind; a core reset lands on a due result
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int accept = 0; accept < 2; accept++) begin
+        test_mode_reset(kind, 1, accept);
+        if (kind != 0) begin
+          enable();
+          settle();
+        end
+        wait_samples(0, 8);
+      end
+    end
+
+    // Table writes are accepted and never reach a memory
+    stop_traffic();
+    disable_engine();
+    settle();
+    for (int p = 0; p < 2; p++) begin
+      for (int step = 0; step < COEF_STEPS; step++) begin
+        write_reg(ADDR_ACTIVE_LO + p * 4 + step, next_random(), -1, 5'b0, accepted);
+        if (!accepted)
+          fail("table write refused in test mode");
+        write_reg(ADDR_ACTIVE_HI + p * 4 + step, next_random(), -1, 5'b0, accepted);
+        if (!accepted)
+          fail("table write refused in test mode");
+      end
+    end
+    write_reg(ADDR_NCO, next_random(), -1, 5'b0, accepted);
+    if (!accepted)
+      fail("table write refused in test mode");
+    settle();
+    enable();
+    settle();
+    start_traffic(4);
+    wait_samples(0, 10);
+    drain_outputs();
+    settle();
+
+    // Leave test mode, then reset both domains as at power-up
+    clear_of_core_edge();
+    scan_mode        = 1'b0;
+    values_undefined = 0;
+    @(posedge ring_clk);
+    #6.0;
+    clear_of_core_edge();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    err0       = 0;
+    err0_known = 1;
+    core_resets.push_back(cyc + 3 - LATENCY);
+    post_views = 5'b1 << VIEW_DISABLED;
+    note_reset_assert();
+    repeat (6) @(posedge ring_clk);
+    #7.0;
+    ring_rst_n = 1'b1;
+    post_release_words();
+    repeat (2) @(posedge ring_clk);
+    #13.0;
+    clear_of_core_edge();
+    core_rst_n = 1'b1;
+    settle(24);
+    check_status();
+    check_error();
+    if (view_set != (5'b1 << VIEW_DISABLED))
+      fail("engine not disabled after leaving test mode");
+
+    // Functional traffic against the tables loaded before the test
+    configure(32'h0123_4567, 1, 32'hF765_4321, 0);
+    settle();
+    enable();
+    settle();
+    start_traffic(4);
+    wait_samples(0, 40);
+    drain_outputs();
+    settle();
+    check_status();
+    check_error();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -2355,7 +2632,13 @@ module ubr_tb;
 
   initial begin
     #1.0;
-    if (!(test_name inside {"workload", "bringup", "retune_offsets", "frame_race", "resets", "rate", "power", "enable_window", "disable_fade", "saturation"})) begin
+    if (test_name == "test_mode")
+      run_test_mode();
+  end
+
+  initial begin
+    #1.0;
+    if (!(test_name inside {"workload", "bringup", "retune_offsets", "frame_race", "resets", "rate", "power", "enable_window", "disable_fade", "saturation", "test_mode"})) begin
       fail($sformatf("unknown test %s", test_name));
       report_pass_or_fail();
     end
