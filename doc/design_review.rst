@@ -248,7 +248,7 @@ interface specification that resolves each.
 The cases below were found by the testbench and the sign-off checks after
 the RTL was written. They are listed in the table below.
 
-.. list-table:: Cases V1 to V3
+.. list-table:: Cases V1 to V4
    :header-rows: 1
    :widths: 5 32 8 30 25
 
@@ -285,4 +285,13 @@ the RTL was written. They are listed in the table below.
      - The first edge is stated (interface 3.2), and the bench checks it
        at every release.
      - ``resets`` and ``bringup``, and every run at power-up.
-
+   * - V4
+     - The interface specification said that nothing applied with
+       ``scan_mode`` high, so the bench never raised it. A mutant that held
+       the select of the crossing reset's bypass multiplexer low survived,
+       although it delays the end of the crossing reset by two ring edges
+       after a long reset in test mode.
+     - medium
+     - Test mode is stated (interface 7), with the direct resets and the
+       ring edge at which the crossing reset ends.
+     - ``test_mode``, run 21.
