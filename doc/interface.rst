@@ -571,8 +571,9 @@ that the first rising edge with ``core_rst_n`` low opens, where
 ``stk_valid`` is low. A pulse of ``core_rst_n`` that covers no rising edge of
 ``core_clk`` resets no core register, but it does set the crossing-reset flag
 (7.6). With no synchronizer in the way, ``core_rst_n`` must meet setup and
-hold at ``core_clk`` like a data input, and ``ring_rst_n`` must meet recovery
-and removal at ``ring_clk``.
+hold at ``core_clk`` like a data input. Both resets must also meet recovery
+and removal at ``ring_clk``, which clocks the ring node and the
+crossing-reset flag.
 
 7.4 Memories
 ------------
