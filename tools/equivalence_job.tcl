@@ -50,6 +50,7 @@ puts "equivalence_job: $open_values findings leave values open, golden_x: $golde
 
 # Job. Two clocks need control_rule off, so glitches and crossings are left
 # to the crossing check of sign-off. Functional mode holds the scan enable.
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set quoted {}
 foreach library $libraries {
   lappend quoted "'$library'"
@@ -68,7 +69,7 @@ puts $file "clock: \['core_clk', 'ring_clk'\]"
 puts $file "constants: {scan_en: 0}"
 puts $file "control_rule: off"
 puts $file "hints: \['inputs/stages'\]"
-puts $file "threads: 8"
+puts $file "threads: $threads"
 puts $file "budget_wall_s: 1200"
 puts $file "report_json: report.json"
 puts $file "log_file: equivalence.log"

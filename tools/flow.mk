@@ -38,6 +38,7 @@ endef
 
 # The checker refuses paths through symbolic links and inputs in its own
 # folder, so it runs in the real folder with its inputs one level below.
+# Its exit code and report end in one verdict line.
 EQUIV_DIR = $(FLOW)/equivalence
 
 define equivalence_check
@@ -47,5 +48,6 @@ $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) \
   --remove-port $(SCAN_OUT_PORT) --findings $(EQUIV_DIR)/inputs/findings.txt \
   -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
 tclsh tools/equivalence_job.tcl $(EQUIV_DIR) $(1) $(FLOW)/synth/stages
-cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml
+status=0; (cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml) || status=$$?; \
+  tclsh tools/equivalence_verdict.tcl $(EQUIV_DIR) $(1) $$status
 endef
