@@ -188,3 +188,82 @@ reason = "scan flops replace the registers after the floorplan and the chains ar
 [[goal]]
 figure = "core_area_um2"
 max    = 1504545
+
+# -----------------------------------------------------------------------------
+# Faults planted for the project's own checks
+# -----------------------------------------------------------------------------
+
+# Each fault damages one design input of the copy: the RTL by a patch, or a
+# built DEF, SPEF or netlist by tests/faults/damage.py. A damaged or patched
+# input is newer than what is built from it, so every command names the
+# built inputs it reads with -o, and make neither remakes them nor
+# extracts or synthesizes again.
+
+# Placed-design check: a coefficient SRAM turned to face away from the band
+[[fault]]
+name    = "turned_macro"
+build   = "python3 tests/faults/damage.py orient build/flow/5_place.def u_coef_b1_hi.u_macro FS"
+command = "make -o build/flow/4_pdn.def -o build/flow/5_place.def check-floorplan"
+says    = "FAIL  u_coef_b1_hi"
+
+# Clock report: a nearly open via in front of the ramp SRAM's clock pin
+[[fault]]
+name    = "open_macro_clock_via"
+build   = "python3 tests/faults/damage.py pin-resistance build/checks/parasitics/slow.spef u_ramp.u_macro A_CLK 10000"
+command = "make -o build/flow/9_final.def -o build/checks/parasitics/slow.spef -o build/checks/parasitics/fast.spef CORNERS=slow check-clocks"
+says    = "FAIL  largest of the macro clock pins"
+
+# Slew report: 200 times the wire capacitance on the stk_valid output net
+[[fault]]
+name    = "heavy_output_net"
+build   = "python3 tests/faults/damage.py net-capacitance build/checks/parasitics/slow.spef stk_valid 200"
+command = "make -o build/flow/9_final.def -o build/checks/parasitics/slow.spef -o build/checks/parasitics/fast.spef CORNERS=slow check-slew"
+says    = "FAIL  stk_valid,"
+
+# Trunk report: the core_clk root net routed without the trunk rule. The
+# make target shows the report's last lines only, so the failing net's line
+# is printed from the report.
+[[fault]]
+name    = "trunk_without_rule"
+build   = "python3 tests/faults/damage.py drop-rule build/flow/9_final.def core_clk"
+command = "make -o build/flow/9_final.def check-trunks || { grep FAIL build/checks/trunk_report.log; false; }"
+says    = "FAIL rule none"
+
+# Scan trace: scan_in[3] and scan_in[4] exchanged at their pin buffers
+[[fault]]
+name    = "swapped_scan_inputs"
+build   = "python3 tests/faults/damage.py swap build/flow/9_final.v '.A(scan_in[3])' '.A(scan_in[4])'"
+command = "make -o build/flow/9_final.v scan-sim"
+says    = "SCAN-TRACE-ERROR: chain 3: scan_out[3] is reached from scan_in[4]"
+
+# Shift simulation: the test enable of slot 0's history clock gate tied
+# low. The trace does not follow clocks and passes, and the shift finds
+# every bit behind the first load unknown.
+[[fault]]
+name    = "gate_test_enable_low"
+build   = "python3 tests/faults/damage.py tie-pin build/flow/9_final.v 'u_history.g_slot[0].u_gate.u_cell' SCE 0"
+command = "make -o build/flow/9_final.v scan-sim"
+says    = "SCAN FAIL:"
+
+# Four-state reset check: ring_out_valid left out of the ring node's reset
+[[fault]]
+name    = "ring_valid_unreset"
+patch   = "tests/faults/ring_valid_unreset.patch"
+command = "make -o build/flow/9_final.v xcheck"
+says    = "ring_out_valid x ring_out_sof 0"
+
+# Equivalence: the data input of the stk_valid register tied low
+[[fault]]
+name    = "tied_output_register"
+build   = "python3 tests/faults/damage.py tie-pin build/flow/5_place.v u_power.stk_valid D 0"
+command = "make -o build/flow/1_synth.v -o build/flow/5_place.v THREADS=4 equivalence"
+says    = "differs from the RTL at stk_valid"
+
+# Frozen outline: four tap pairs, synthesized again. Make takes the stage
+# script as changed (-W), so the floorplan stage runs on the clean copy too.
+[[fault]]
+name    = "outgrown_outline"
+patch   = "tests/faults/four_tap_pairs.patch"
+build   = "make THREADS=4 synth"
+command = "make -W flow/floorplan.tcl -o build/flow/1_synth.v THREADS=4 floorplan"
+says    = "the netlist no longer fits the frozen outline"
