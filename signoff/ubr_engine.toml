@@ -197,7 +197,8 @@ max    = 1504545
 # built DEF, SPEF or netlist by tests/faults/damage.py. A damaged or patched
 # input is newer than what is built from it, so every command names the
 # built inputs it reads with -o, and make neither remakes them nor
-# extracts or synthesizes again.
+# extracts or synthesizes again. Each fault also names them under needs,
+# because sign-off copies large built files only when they are named.
 
 # Placed-design check: a coefficient SRAM turned to face away from the band
 [[fault]]
@@ -205,6 +206,7 @@ name    = "turned_macro"
 build   = "python3 tests/faults/damage.py orient build/flow/5_place.def u_coef_b1_hi.u_macro FS"
 command = "make -o build/flow/4_pdn.def -o build/flow/5_place.def check-floorplan"
 says    = "FAIL  u_coef_b1_hi"
+needs   = ["build/flow/4_pdn.def", "build/flow/5_place.def"]
 
 # Clock report: a nearly open via in front of the ramp SRAM's clock pin
 [[fault]]
@@ -212,6 +214,7 @@ name    = "open_macro_clock_via"
 build   = "python3 tests/faults/damage.py pin-resistance build/checks/parasitics/slow.spef u_ramp.u_macro A_CLK 10000"
 command = "make -o build/flow/9_final.def -o build/checks/parasitics/slow.spef -o build/checks/parasitics/fast.spef CORNERS=slow check-clocks"
 says    = "FAIL  largest of the macro clock pins"
+needs   = ["build/flow/9_final.def", "build/checks/parasitics/slow.spef", "build/checks/parasitics/fast.spef"]
 
 # Slew report: 200 times the wire capacitance on the stk_valid output net
 [[fault]]
@@ -219,6 +222,7 @@ name    = "heavy_output_net"
 build   = "python3 tests/faults/damage.py net-capacitance build/checks/parasitics/slow.spef stk_valid 200"
 command = "make -o build/flow/9_final.def -o build/checks/parasitics/slow.spef -o build/checks/parasitics/fast.spef CORNERS=slow check-slew"
 says    = "FAIL  stk_valid,"
+needs   = ["build/flow/9_final.def", "build/checks/parasitics/slow.spef", "build/checks/parasitics/fast.spef"]
 
 # Trunk report: the core_clk root net routed without the trunk rule. The
 # make target shows the report's last lines only, so the failing net's line
@@ -228,6 +232,7 @@ name    = "trunk_without_rule"
 build   = "python3 tests/faults/damage.py drop-rule build/flow/9_final.def core_clk"
 command = "make -o build/flow/9_final.def check-trunks || { grep FAIL build/checks/trunk_report.log; false; }"
 says    = "FAIL rule none"
+needs   = ["build/flow/9_final.def"]
 
 # Scan trace: scan_in[3] and scan_in[4] exchanged at their pin buffers
 [[fault]]
@@ -235,6 +240,7 @@ name    = "swapped_scan_inputs"
 build   = "python3 tests/faults/damage.py swap build/flow/9_final.v '.A(scan_in[3])' '.A(scan_in[4])'"
 command = "make -o build/flow/9_final.v scan-sim"
 says    = "SCAN-TRACE-ERROR: chain 3: scan_out[3] is reached from scan_in[4]"
+needs   = ["build/flow/9_final.v"]
 
 # Shift simulation: the test enable of slot 0's history clock gate tied
 # low. The trace does not follow clocks and passes, and the shift finds
@@ -244,6 +250,7 @@ name    = "gate_test_enable_low"
 build   = "python3 tests/faults/damage.py tie-pin build/flow/9_final.v 'u_history.g_slot[0].u_gate.u_cell' SCE 0"
 command = "make -o build/flow/9_final.v scan-sim"
 says    = "SCAN FAIL:"
+needs   = ["build/flow/9_final.v"]
 
 # Four-state reset check: ring_out_valid left out of the ring node's reset
 [[fault]]
@@ -251,6 +258,7 @@ name    = "ring_valid_unreset"
 patch   = "tests/faults/ring_valid_unreset.patch"
 command = "make -o build/flow/9_final.v xcheck"
 says    = "ring_out_valid x ring_out_sof 0"
+needs   = ["build/flow/9_final.v"]
 
 # Equivalence: the data input of the stk_valid register tied low
 [[fault]]
@@ -258,6 +266,7 @@ name    = "tied_output_register"
 build   = "python3 tests/faults/damage.py tie-pin build/flow/5_place.v u_power.stk_valid D 0"
 command = "make -o build/flow/1_synth.v -o build/flow/5_place.v THREADS=4 equivalence"
 says    = "differs from the RTL at stk_valid"
+needs   = ["build/flow/1_synth.v", "build/flow/5_place.v", "build/flow/synth/stages/*.v"]
 
 # Frozen outline: four tap pairs, synthesized again. Make takes the stage
 # script as changed (-W), so the floorplan stage runs on the clean copy too.
@@ -267,3 +276,4 @@ patch   = "tests/faults/four_tap_pairs.patch"
 build   = "make THREADS=4 synth"
 command = "make -W flow/floorplan.tcl -o build/flow/1_synth.v THREADS=4 floorplan"
 says    = "the netlist no longer fits the frozen outline"
+needs   = ["build/flow/1_synth.v"]
