@@ -19,3 +19,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 18,10_bench_and_freeze.rst,sign-off,SIGNOFF FAIL: bench and its checks pass; crossings traced core_rst_n through the merged reset bypass; stale pending rows,1.040,0.000,0.077,0,0,34580,553140
 19,10_bench_and_freeze.rst,sign-off,SIGNOFF PASS from a fresh clone on the frozen outline (make signoff),0.559,0.000,0.097,0,0,34174,551188
 20,10_bench_and_freeze.rst,sign-off,SIGNOFF PASS from a fresh clone with the final bench (make signoff); own checks all run and pass,0.559,0.000,0.097,0,0,34174,551188
+21,11_planted_faults.rst,sign-off (faults only),9 of 9 planted faults caught by the project's own checks in 112 s; every command passes on the clean copy,not run,not run,not run,not run,not run,34174,551188
