@@ -84,7 +84,7 @@ A few lines of the faulted runs are quoted below::
   macro from mean           1.165 ns   limit  0.100  FAIL  largest of the macro clock pins
   data     33677     3.117     1.000  FAIL  stk_valid, output94/X
   SCAN TRACE PASS: 12 chains, 4204 flops
-  ERROR: tb/ubr_scan_tb.sv:144: SCAN FAIL: 6 chain(s) failed
+  SCAN FAIL: 6 chain(s) failed
   derived die 1559.25 x 1039.50 um, frozen die 1530.90 x 1020.60 um
 
 The clean commands gave ``CHECK PASS: 40 items``, ``CLOCK PASS`` and
