@@ -20,3 +20,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 19,10_bench_and_freeze.rst,sign-off,SIGNOFF PASS from a fresh clone on the frozen outline (make signoff),0.559,0.000,0.097,0,0,34174,551188
 20,10_bench_and_freeze.rst,sign-off,SIGNOFF PASS from a fresh clone with the final bench (make signoff); own checks all run and pass,0.559,0.000,0.097,0,0,34174,551188
 21,11_test_mode.rst,bench coverage and mutants,SIGNOFF PARTIAL on design bench coverage and mutants; 30 of 30 and 20 of 20 mutants caught,not run,not run,not run,not run,not run,not run,not run
+22,12_planted_faults.rst,sign-off (faults only),9 of 9 planted faults caught by the project's own checks in 112 s; every command passes on the clean copy,not run,not run,not run,not run,not run,34174,551188
