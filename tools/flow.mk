@@ -49,3 +49,16 @@ $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) \
 tclsh tools/equivalence_job.tcl $(EQUIV_DIR) $(1) $(FLOW)/synth/stages
 cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml
 endef
+
+# ----------------------------------------------------------------------------
+# Hand-off views from the final database
+# ----------------------------------------------------------------------------
+
+# The layout tool reads its own database, so every view that needs the
+# routed design is written in a session of it, four threads each.
+VIEW_CMD = $(LAYOUT_TOOL) -exit -no_splash -threads 4
+
+# $(1) script, $(2) log
+define layout_view
+$(VIEW_CMD) $(1) > $(2) 2>&1 || (tail -20 $(2); exit 1)
+endef
