@@ -166,7 +166,7 @@ SPEF_DIR := $(CHECKS)/parasitics
 ROUTED   := $(FLOW)/9_final.def
 CORNERS  := slow fast
 
-$(SPEF_DIR)/slow.spef $(SPEF_DIR)/fast.spef &: $(ROUTED) scripts/extract.tcl
+$(SPEF_DIR)/slow.spef $(SPEF_DIR)/fast.spef $(SPEF_DIR)/nominal.spef &: $(ROUTED) scripts/extract.tcl
 	mkdir -p $(CHECKS)
 	ROUTED_DEF=$(ROUTED) SPEF_DIR=$(SPEF_DIR) \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/extract.tcl > $(CHECKS)/extract.log 2>&1; \
@@ -273,3 +273,145 @@ xcheck-netlist: $(XCHECK_NETLIST) tb/ubr_xcheck_tb.sv
 	mkdir -p $(XCHECK_DIR)
 	$(if $(value xcheck_simulation),,$(error no four-state simulation command is defined))
 	$(call xcheck_simulation,netlist,rtl/ubr_pkg.sv $(XCHECK_NETLIST),-DXCHECK_NETLIST)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: views views-update
+
+VIEWS       := $(BUILD)/views
+VIEW_RUN    := $(VIEWS)/run
+FINAL_DB    := $(FLOW)/9_final.odb
+SMALL_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_typical.lib $(DESIGN)_fast.lib \
+               $(DESIGN).sdc $(DESIGN).scan
+LARGE_VIEWS := $(DESIGN).v $(DESIGN).gds $(DESIGN)_slow.spef $(DESIGN)_typical.spef $(DESIGN)_fast.spef
+CELL_LEFS   := $(PLATFORM)/lef/sg13g2_stdcell.lef \
+               $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+               $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+
+# The slow corner's derates, read from the grade script: $(1) is -late or
+# -early, $(2) -cell_delay or -net_delay.
+GRADE_DERATE = $(shell printf '%s\n' 'set SIGNOFF_ROLE slow' 'proc set_timing_derate {args} {puts $$args}' \
+  'proc set_max_transition {args} {}' 'proc current_design {} {}' 'proc all_clocks {} {}' \
+  'source grade/derate.tcl' | tclsh | awk '$$1 == "$(1)" && $$2 == "$(2)" {print $$3}')
+
+views: $(VIEWS)/SHA256SUMS
+
+# The committed views are renewed from the last build.
+views-update: $(VIEWS)/SHA256SUMS
+	mkdir -p views
+	cd $(VIEWS) && cp $(SMALL_VIEWS) $(CURDIR)/views/
+
+$(VIEW_RUN):
+	mkdir -p $(VIEW_RUN)
+
+$(VIEWS)/SHA256SUMS: $(addprefix $(VIEWS)/,$(SMALL_VIEWS) $(LARGE_VIEWS)) $(VIEW_RUN)/models.ok
+	cd $(VIEWS) && sha256sum $(SMALL_VIEWS) $(LARGE_VIEWS) > SHA256SUMS
+	cat $@
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DB) scripts/view_abstract.tcl scripts/lef_antenna.tcl | $(VIEW_RUN)
+	$(if $(value layout_view),,$(error no layout command is defined))
+	FINAL_DB=$(FINAL_DB) RAW_LEF=$(VIEW_RUN)/abstract.lef PORT_TABLE=$(VIEW_RUN)/port_nets.txt \
+	  $(call layout_view,scripts/view_abstract.tcl,$(VIEW_RUN)/abstract.log)
+	tclsh scripts/lef_antenna.tcl $(VIEW_RUN)/abstract.lef $(VIEW_RUN)/port_nets.txt $@ $(CELL_LEFS) \
+	  > $(VIEW_RUN)/lef_antenna.log 2>&1; cat $(VIEW_RUN)/lef_antenna.log
+	grep -q "^LEF ANTENNA PASS" $(VIEW_RUN)/lef_antenna.log
+
+# ----------------------------------------------------------------------------
+# Parasitics, netlist, GDS and scan chains
+# ----------------------------------------------------------------------------
+
+# The extraction's date line is cleared, so that a rebuild gives the same file.
+$(VIEWS)/$(DESIGN)_slow.spef:    $(SPEF_DIR)/slow.spef
+$(VIEWS)/$(DESIGN)_typical.spef: $(SPEF_DIR)/nominal.spef
+$(VIEWS)/$(DESIGN)_fast.spef:    $(SPEF_DIR)/fast.spef
+$(VIEWS)/$(DESIGN)_%.spef: | $(VIEW_RUN)
+	sed 's/^\*DATE .*/*DATE ""/' $(firstword $^) > $@
+
+$(VIEWS)/$(DESIGN).v: $(FLOW)/9_final.v | $(VIEW_RUN)
+	if grep -q "sg13g2_fill_" $<; then echo "VIEW FAIL: $< holds fill cells"; exit 1; fi
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).gds: $(FLOW)/9_final.gds | $(VIEW_RUN)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).scan: $(FLOW)/9_final.v scripts/scan_trace.tcl | $(VIEW_RUN)
+	tclsh scripts/scan_trace.tcl $< $(SCAN_REPORT) $(VIEW_RUN)/scan $@ > $(VIEW_RUN)/scan_trace.log 2>&1 \
+	  || (cat $(VIEW_RUN)/scan_trace.log; exit 1)
+	tail -1 $(VIEW_RUN)/scan_trace.log
+
+# ----------------------------------------------------------------------------
+# Timing models, one session a corner
+# ----------------------------------------------------------------------------
+
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
+                          scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
+	$(if $(value layout_view),,$(error no layout command is defined))
+	FINAL_DB=$(FINAL_DB) VIEW_CORNER=$* SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_LIB=$(VIEW_RUN)/$*.lib \
+	  $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$*.log)
+	$(PYTHON) scripts/liberty_view.py header $* $(VIEW_RUN)/$*.lib $@
+
+# The model writer drops set_timing_derate, so the slow model is written
+# twice, from Liberty and parasitics scaled by the late and by the early
+# derate, and its minimum arcs and setup checks come from the early one.
+$(VIEW_RUN)/derated.done: $(SLOW_LIBS) $(VIEWS)/$(DESIGN)_slow.spef grade/derate.tcl scripts/liberty_view.py | $(VIEW_RUN)
+	rm -rf $(VIEW_RUN)/early $(VIEW_RUN)/late
+	mkdir -p $(VIEW_RUN)/early $(VIEW_RUN)/late
+	for lib in $(SLOW_LIBS); do \
+	  $(PYTHON) scripts/liberty_view.py scale $(call GRADE_DERATE,-early,-cell_delay) $$lib $(VIEW_RUN)/early/$$(basename $$lib) && \
+	  $(PYTHON) scripts/liberty_view.py scale $(call GRADE_DERATE,-late,-cell_delay) $$lib $(VIEW_RUN)/late/$$(basename $$lib) || exit 1; \
+	done
+	$(PYTHON) scripts/liberty_view.py resistance $(call GRADE_DERATE,-early,-net_delay) \
+	  $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_RUN)/early/slow.spef
+	$(PYTHON) scripts/liberty_view.py resistance $(call GRADE_DERATE,-late,-net_delay) \
+	  $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_RUN)/late/slow.spef
+	touch $@
+
+$(VIEWS)/$(DESIGN)_slow.lib: $(FINAL_DB) $(VIEW_RUN)/derated.done scripts/view_timing.tcl \
+                             scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
+	$(if $(value layout_view),,$(error no layout command is defined))
+	for side in early late; do \
+	  FINAL_DB=$(FINAL_DB) VIEW_CORNER=slow LIBERTY_DIR=$(VIEW_RUN)/$$side SPEF=$(VIEW_RUN)/$$side/slow.spef \
+	    VIEW_LIB=$(VIEW_RUN)/slow_$$side.lib $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/slow_$$side.log) \
+	    || exit 1; \
+	done
+	$(PYTHON) scripts/liberty_view.py merge $(VIEW_RUN)/slow_early.lib $(VIEW_RUN)/slow_late.lib $(VIEW_RUN)/slow.lib
+	$(PYTHON) scripts/liberty_view.py header "slow aged" $(VIEW_RUN)/slow.lib $@
+
+# A model that took another corner's figures shows here: every
+# clock-to-output arc must fall from slow to typical to fast.
+$(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) scripts/check_models.py
+	$(PYTHON) scripts/check_models.py $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) \
+	  > $(VIEW_RUN)/models.log 2>&1; cat $(VIEW_RUN)/models.log
+	grep -q "^MODEL CHECK PASS" $(VIEW_RUN)/models.log
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Resolved constraints
+# ----------------------------------------------------------------------------
+
+# The resolved file must read clean on the routed layout and give the worst
+# slacks of the project constraints within 5 ps.
+SDC_CHECK = ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_slow.spef VIEW_SDC=$(VIEW_RUN)/constraints.sdc \
+  $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/check_view_sdc.tcl
+
+$(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,slow.spef typical.spef fast.spef) \
+                        scripts/view_sdc.tcl scripts/check_view_sdc.tcl $(CONSTRAINTS) | $(VIEW_RUN)
+	$(if $(value layout_view),,$(error no layout command is defined))
+	FINAL_DB=$(FINAL_DB) SLOW_SPEF=$(VIEWS)/$(DESIGN)_slow.spef TYPICAL_SPEF=$(VIEWS)/$(DESIGN)_typical.spef \
+	  FAST_SPEF=$(VIEWS)/$(DESIGN)_fast.spef VIEW_SDC=$(VIEW_RUN)/constraints.sdc \
+	  $(call layout_view,scripts/view_sdc.tcl,$(VIEW_RUN)/constraints.log)
+	$(SDC_CHECK) > $(VIEW_RUN)/sdc_check.log 2>&1; grep -e "^check_setup" -e "^SDC" $(VIEW_RUN)/sdc_check.log
+	PROJECT_SDC=1 $(SDC_CHECK) > $(VIEW_RUN)/sdc_project.log 2>&1; grep "^SDC" $(VIEW_RUN)/sdc_project.log
+	grep -q "^SDC CHECK PASS" $(VIEW_RUN)/sdc_check.log
+	grep -q "^SDC CHECK PASS" $(VIEW_RUN)/sdc_project.log
+	grep -h "^SDC SLACK" $(VIEW_RUN)/sdc_check.log $(VIEW_RUN)/sdc_project.log | awk \
+	  'NR == 1 {setup = $$4; hold = $$6} NR == 2 {d1 = setup - $$4; d2 = hold - $$6} \
+	   END {if (NR != 2 || d1 > 0.005 || d1 < -0.005 || d2 > 0.005 || d2 < -0.005) \
+	   {print "SDC FAIL: the resolved and the project constraints differ in slack"; exit 1}}'
+	cp $(VIEW_RUN)/constraints.sdc $@

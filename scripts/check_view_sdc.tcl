@@ -1,0 +1,126 @@
+# ============================================================================
+# check_view_sdc.tcl : resolved constraints read on the routed layout
+# ============================================================================
+
+# ROUTED_DEF=FILE SPEF=FILE VIEW_SDC=FILE openroad -exit -no_init scripts/check_view_sdc.tcl
+# With PROJECT_SDC=1 the project's own constraints are read instead, for
+# the slack comparison. Ends with SDC CHECK PASS or SDC CHECK FAIL.
+
+proc fail {text} {
+  puts "SDC CHECK FAIL: $text"
+  exit 1
+}
+
+foreach name {ROUTED_DEF SPEF VIEW_SDC} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+  if {![file exists $::env($name)]} {
+    fail "$::env($name) does not exist"
+  }
+}
+set project_sdc [expr {[info exists ::env(PROJECT_SDC)] && $::env(PROJECT_SDC)}]
+
+# ----------------------------------------------------------------------------
+# Text of the resolved file
+# ----------------------------------------------------------------------------
+
+# Nothing may depend on a script, a variable or an installation path.
+set file [open $::env(VIEW_SDC)]
+set text [read $file]
+close $file
+set number 0
+foreach line [split $text "\n"] {
+  incr number
+  if {[string match "#*" [string trim $line]]} {
+    continue
+  }
+  foreach {pattern what} {
+    {^\s*(source|set|if|foreach|for|while|proc|namespace|package)\M} "a Tcl command"
+    {/opt/}                                                         "an installation path"
+    {\$[A-Za-z:\{(]}                                                "a variable"
+    {mean_arrival|mean_clock_arrival}                               "a sign-off procedure"
+  } {
+    if {[regexp $pattern $line]} {
+      fail "line $number of $::env(VIEW_SDC) holds $what: $line"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Layout and slow corner
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
+  read_liberty $kit_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_def $::env(ROUTED_DEF)
+read_spef $::env(SPEF)
+
+# ----------------------------------------------------------------------------
+# Constraints, every query matched
+# ----------------------------------------------------------------------------
+
+set misses {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach query $queries {
+  rename ::$query ::plain_$query
+  proc ::$query {args} [string map [list QUERY $query] {
+    set found [::plain_QUERY {*}$args]
+    if {[llength $found] == 0} {
+      lappend ::misses "QUERY $args"
+    }
+    return $found
+  }]
+}
+if {$project_sdc} {
+  set ::SIGNOFF_MODE     func
+  set ::SIGNOFF_CORNER   slow_1p08V_125C
+  set ::SIGNOFF_ROLE     slow
+  set ::clock_tree_built 1
+  set ::env(PORT_DRIVERS) 0
+  set status [catch {read_sdc [file join [file dirname [info script]] .. constraints ubr_engine.sdc]} message]
+} else {
+  set status [catch {read_sdc $::env(VIEW_SDC)} message]
+}
+foreach query $queries {
+  rename ::$query {}
+  rename ::plain_$query ::$query
+}
+if {$status} {
+  fail "the constraints could not be read: $message"
+}
+if {[llength $misses]} {
+  fail "[llength $misses] queries match nothing, first [lindex $misses 0]"
+}
+
+# ----------------------------------------------------------------------------
+# Timing set-up and slack
+# ----------------------------------------------------------------------------
+
+with_output_to_variable report {check_setup -verbose}
+set findings 0
+foreach line [split $report "\n"] {
+  if {[string trim $line] ne ""} {
+    puts "check_setup: $line"
+    incr findings
+  }
+}
+if {$findings} {
+  fail "check_setup reports $findings lines"
+}
+
+with_output_to_variable setup {report_worst_slack -max -digits 4}
+with_output_to_variable hold {report_worst_slack -min -digits 4}
+if {![regexp {worst slack\s+\S+\s+(-?[0-9.]+)} $setup -> setup] ||
+    ![regexp {worst slack\s+\S+\s+(-?[0-9.]+)} $hold -> hold]} {
+  fail "no worst slack in the timing report"
+}
+puts "SDC SLACK setup $setup hold $hold"
+puts "SDC CHECK PASS: [expr {$project_sdc ? {project constraints} : $::env(VIEW_SDC)}] read clean"
