@@ -205,7 +205,8 @@ checks: check-floorplan check-clocks check-slew check-trunks scan-sim xcheck
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(FLOW)/9_final.gds $(ROUTED)
+# The views come first, because sign-off holds the committed ones to them.
+signoff: $(FLOW)/9_final.gds $(ROUTED) $(BUILD)/views/SHA256SUMS
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

@@ -188,3 +188,23 @@ reason = "scan flops replace the registers after the floorplan and the chains ar
 [[goal]]
 figure = "core_area_um2"
 max    = 1504545
+
+# -----------------------------------------------------------------------------
+# Hand-off views, committed from make views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ubr_engine.lef"
+built     = "build/views/ubr_engine.lef"
+
+[[rebuilt]]
+committed = "views/ubr_engine_*.lib"
+built     = "build/views/ubr_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/ubr_engine.sdc"
+built     = "build/views/ubr_engine.sdc"
+
+[[rebuilt]]
+committed = "views/ubr_engine.scan"
+built     = "build/views/ubr_engine.scan"
