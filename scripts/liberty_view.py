@@ -40,8 +40,9 @@ def scale(factor, source, target):
 # Groups that the early session gives: minimum arcs (marked by an sdf_cond),
 # the minimum clock tree path, and setup and recovery constraints, whose
 # data path then takes the early derate. Hold and removal come from the late
-# session, whose clock path takes the late derate. Both err by the derate on
-# the short input path, on the optimistic side.
+# session, whose clock path takes the late derate. Both err by the
+# difference of the derates on the path from the input to its register, on
+# the optimistic side.
 def early_group(lines):
     text = "".join(lines)
     kind = re.search(r"timing_type\s*:\s*(\w+)", text)
