@@ -296,3 +296,22 @@ build   = "make THREADS=4 synth"
 command = "make -W flow/floorplan.tcl -o build/flow/1_synth.v THREADS=4 floorplan"
 says    = "the netlist no longer fits the frozen outline"
 needs   = ["build/flow/1_synth.v"]
+
+# Hand-off views, committed from make views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ubr_engine.lef"
+built     = "build/views/ubr_engine.lef"
+
+[[rebuilt]]
+committed = "views/ubr_engine_*.lib"
+built     = "build/views/ubr_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/ubr_engine.sdc"
+built     = "build/views/ubr_engine.sdc"
+
+[[rebuilt]]
+committed = "views/ubr_engine.scan"
+built     = "build/views/ubr_engine.scan"
