@@ -22,7 +22,7 @@ SCAN_OUT_PORT := scan_out
 include $(wildcard tools/*.mk)
 
 .PHONY: all synth floorplan scan pdn place cts repair route gds ci-flow equivalence early check-floorplan \
-        check-clocks check-slew check-trunks report-test-inputs checks signoff signoff-timing picture clean
+        check-clocks check-slew check-trunks report-test-inputs checks signoff release signoff-timing picture clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -217,11 +217,21 @@ checks: check-floorplan check-clocks check-slew check-trunks scan-sim xcheck
 SIGNOFF_ARGS ?=
 
 # The views come first, because sign-off holds the committed ones to them.
+# The current density check and the test-input report read sign-off's
+# results, so they follow it.
 signoff: $(FLOW)/9_final.gds $(ROUTED) $(BUILD)/views/SHA256SUMS
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks report-test-inputs || status=1; \
 	exit $$status
+
+# The release: the build folder is emptied, and every stage, the views, the
+# whole sign-off with its release bars and a new record, and the own checks
+# follow. It must run in the project's own folder, where the lock check
+# finds the locked limits.
+release:
+	rm -rf $(BUILD)/*
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record"
 
 # Timing, limits and clocks alone, for use between layouts
 signoff-timing: $(FLOW)/9_final.gds $(ROUTED)

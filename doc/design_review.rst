@@ -248,7 +248,7 @@ interface specification that resolves each.
 The cases below were found by the testbench and the sign-off checks after
 the RTL was written. They are listed in the table below.
 
-.. list-table:: Cases V1 to V4
+.. list-table:: Cases V1 to V3
    :header-rows: 1
    :widths: 5 32 8 30 25
 
@@ -285,13 +285,60 @@ the RTL was written. They are listed in the table below.
      - The first edge is stated (interface 3.2), and the bench checks it
        at every release.
      - ``resets`` and ``bringup``, and every run at power-up.
-   * - V4
+
+5 Cases found in closure review
+===============================
+
+A review of the signed-off block (run 20) before release found the cases
+below. They are listed in the table below.
+
+.. list-table:: Cases S1 to S3
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The constraints held ``scan_en`` constant in both modes, so the
+       enable tree to 4,208 scan flops and clock gates, the first shift
+       edge and the capture edge were timed nowhere. A tester that lowers
+       ``scan_en`` one cycle before capture could meet a flop at the far
+       end of the tree that still shifts, and every pattern through it
+       would fail on good parts. The raw resets, which act directly in test
+       mode, were timed only as asynchronous inputs.
+     - high
+     - In mode ``shift`` only ``scan_mode`` is held. ``scan_en`` and both
+       raw resets carry the 16 ns scan budget against both clocks, with
+       hold checked, and their crossed clock pairs are bounded by the
+       40 ns test period (plan 5.1, interface 7.1). Timing repair had
+       shrunk the root of the enable tree to the smallest buffer (0.711 ns
+       slew, the worst data net of run 20), so the tree's buffers are now
+       kept from resizing.
+     - Sign-off slack in mode ``shift`` at every corner, and the
+       test-input report of the run record (run 23 onwards).
+   * - S2
      - The interface specification said that nothing applied with
        ``scan_mode`` high, so the bench never raised it. A mutant that held
        the select of the crossing reset's bypass multiplexer low survived,
        although it delays the end of the crossing reset by two ring edges
        after a long reset in test mode.
      - medium
-     - Test mode is stated (interface 7), with the direct resets and the
-       ring edge at which the crossing reset ends.
-     - ``test_mode``, run 21.
+     - Test mode is stated (interface 7): tester conditions, the direct
+       resets, the memories held off, the clock gates, the ring edge at
+       which the crossing reset ends, and the ports.
+     - ``test_mode``, run 21 onwards (30 of 30 and 20 of 20 mutants).
+   * - S3
+     - Each of the project's own checks had been seen to fail once, by
+       hand, in a scratch folder. A later change could leave a check
+       passing on every input without any run showing it, as had happened
+       to the scan shift and four-state simulations before run 20.
+     - medium
+     - Nine faults are planted by every whole sign-off, one or two for
+       each own check (placed design, clock report, slew report, trunk
+       report, scan trace, scan shift, four-state reset check,
+       equivalence, frozen outline), and a tenth for the current density
+       check.
+     - Sign-off faults check, run 22 onwards.
