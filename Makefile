@@ -22,7 +22,7 @@ SCAN_OUT_PORT := scan_out
 include $(wildcard tools/*.mk)
 
 .PHONY: all synth floorplan scan pdn place cts repair route gds ci-flow equivalence early check-floorplan \
-        check-clocks check-slew check-trunks checks signoff signoff-timing picture clean
+        check-clocks check-slew check-trunks check-em checks signoff signoff-timing picture clean
 .DELETE_ON_ERROR:
 
 all: gds
@@ -192,9 +192,64 @@ check-trunks: $(ROUTED) grade/trunk_report.tcl grade/clock_nets.tcl
 	  grep -v "^\[" $(CHECKS)/trunk_report.log | tail -4
 	grep -q "^TRUNK PASS" $(CHECKS)/trunk_report.log
 
+# ============================================================================
+# Current density of the supply grid and the clock trunks
+# ============================================================================
+
+# The grid is judged at two activities: the workload, whose segment currents
+# come from sign-off's IR run, and the data activity bound, whose power and
+# currents are computed here on sign-off's typical parasitics. The grid and
+# the workload currents can be pointed elsewhere to judge another grid.
+EM_DIR        := $(CHECKS)/em
+EM_GRID_DEF   ?= $(ROUTED)
+EM_GRID_DIR   ?= $(EM_DIR)/grid
+EM_WORKLOAD   ?= $(BUILD)/signoff_full/ir
+EM_OPENROAD   := $(OPENROAD) -exit -no_splash -no_init -threads 4
+SIGNOFF_POWER := $(BUILD)/signoff_full/power/instances.tsv
+SIGNOFF_TYP   := $(BUILD)/signoff_full/parasitics/typ_1p20V_25C.spef
+
+$(EM_DIR)/trunks.tsv: $(ROUTED) $(SPEF_DIR)/slow.spef scripts/trunk_loads.tcl grade/clock_nets.tcl
+	mkdir -p $(EM_DIR)
+	ROUTED_DEF=$(ROUTED) SPEF=$(SPEF_DIR)/slow.spef EM_DIR=$(EM_DIR) \
+	  $(EM_OPENROAD) scripts/trunk_loads.tcl > $(EM_DIR)/trunk_loads.log 2>&1; \
+	  grep "^TRUNK LOADS" $(EM_DIR)/trunk_loads.log
+	grep -q "^TRUNK LOADS PASS" $(EM_DIR)/trunk_loads.log
+
+$(EM_DIR)/bound_power.tsv: $(ROUTED) $(SIGNOFF_TYP) $(SIGNOFF_POWER) scripts/power_bound.tcl \
+                           grade/clock_nets.tcl constraints/ubr_engine.sdc
+	mkdir -p $(EM_DIR)
+	ROUTED_DEF=$(ROUTED) SPEF=$(SIGNOFF_TYP) WORKLOAD_TABLE=$(SIGNOFF_POWER) POWER_TABLE=$@.part \
+	  $(EM_OPENROAD) scripts/power_bound.tcl > $(EM_DIR)/power_bound.log 2>&1; \
+	  grep "^POWER" $(EM_DIR)/power_bound.log
+	grep -q "^POWER PASS" $(EM_DIR)/power_bound.log
+	mv $@.part $@
+
+$(EM_GRID_DIR)/grid_shapes.tsv: $(EM_GRID_DEF) scripts/grid_shapes.tcl
+	mkdir -p $(EM_GRID_DIR)
+	ROUTED_DEF=$(EM_GRID_DEF) EM_DIR=$(EM_GRID_DIR) \
+	  $(EM_OPENROAD) scripts/grid_shapes.tcl > $(EM_GRID_DIR)/grid_shapes.log 2>&1; \
+	  grep "^GEOMETRY" $(EM_GRID_DIR)/grid_shapes.log
+	grep -q "^GEOMETRY PASS" $(EM_GRID_DIR)/grid_shapes.log
+
+$(EM_GRID_DIR)/bound/VDD.current.csv $(EM_GRID_DIR)/bound/VSS.current.csv &: $(EM_GRID_DEF) \
+    $(EM_DIR)/bound_power.tsv scripts/grid_currents.tcl
+	mkdir -p $(EM_GRID_DIR)
+	ROUTED_DEF=$(EM_GRID_DEF) POWER_TABLE=$(EM_DIR)/bound_power.tsv CURRENT_DIR=$(EM_GRID_DIR)/bound \
+	  $(EM_OPENROAD) scripts/grid_currents.tcl > $(EM_GRID_DIR)/bound_currents.log 2>&1; \
+	  grep "^GRID" $(EM_GRID_DIR)/bound_currents.log
+	grep -q "^GRID PASS" $(EM_GRID_DIR)/bound_currents.log
+
+check-em: $(EM_GRID_DIR)/grid_shapes.tsv $(EM_DIR)/trunks.tsv \
+          $(EM_GRID_DIR)/bound/VDD.current.csv $(EM_GRID_DIR)/bound/VSS.current.csv \
+          $(EM_WORKLOAD)/VDD.current.csv $(EM_WORKLOAD)/VSS.current.csv scripts/current_density.py
+	$(LAYOUT_PYTHON) scripts/current_density.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+	  --grid $(EM_GRID_DIR)/grid_shapes.tsv --trunks $(EM_DIR)/trunks.tsv \
+	  --workload $(EM_WORKLOAD) --bound $(EM_GRID_DIR)/bound > $(EM_GRID_DIR)/current_density.log 2>&1; \
+	  status=$$?; cat $(EM_GRID_DIR)/current_density.log; exit $$status
+
 # The placed-design check holds utilization at placement start to the
 # specification's 52 %, among the other floorplan targets.
-checks: check-floorplan check-clocks check-slew check-trunks scan-sim xcheck
+checks: check-floorplan check-clocks check-slew check-trunks check-em scan-sim xcheck
 
 # ============================================================================
 # Sign-off
