@@ -188,3 +188,15 @@ reason = "scan flops replace the registers after the floorplan and the chains ar
 [[goal]]
 figure = "core_area_um2"
 max    = 1504545
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+
+# The grid thinned to four TopMetal1 straps a net, whose shapes and segment
+# currents replace the signed-off grid's in the copy
+[[fault]]
+name    = "thinned_grid"
+build   = "sh tests/faults/thin_grid.sh"
+command = "make check-em"
+says    = "over the limit"

@@ -1,0 +1,32 @@
+# deliberate test bug: the current density check reads a thinned supply grid
+# ============================================================================
+# thin_grid.sh : thinned grid's shapes and currents where the check reads them
+# ============================================================================
+
+set -e
+: "${PDK_ROOT:=/opt/pdk}"
+: "${FLOW_HOME:=/opt/orfs/flow}"
+export PDK_ROOT FLOW_HOME
+run="openroad -exit -no_splash -no_init -threads 4"
+work=build/em_fault
+mkdir -p $work
+
+# The bound's power does not hang on the grid. It is made first, so that the
+# currents written below are newer and make keeps them.
+make --no-print-directory build/checks/em/bound_power.tsv build/checks/em/trunks.tsv
+
+ROUTED_DEF=build/flow/9_final.def THIN_DEF=$work/thin.def \
+  $run tests/faults/thin_grid.tcl > $work/thin.log 2>&1
+grep "^THIN" $work/thin.log
+
+ROUTED_DEF=$work/thin.def EM_DIR=build/checks/em/grid \
+  $run scripts/grid_shapes.tcl > $work/grid_shapes.log 2>&1
+grep "^GEOMETRY PASS" $work/grid_shapes.log
+
+ROUTED_DEF=$work/thin.def POWER_TABLE=build/signoff_full/power/instances.tsv \
+  CURRENT_DIR=build/signoff_full/ir $run scripts/grid_currents.tcl > $work/workload.log 2>&1
+grep "^GRID PASS" $work/workload.log
+
+ROUTED_DEF=$work/thin.def POWER_TABLE=build/checks/em/bound_power.tsv \
+  CURRENT_DIR=build/checks/em/grid/bound $run scripts/grid_currents.tcl > $work/bound.log 2>&1
+grep "^GRID PASS" $work/bound.log
