@@ -198,15 +198,29 @@ check-trunks: $(ROUTED) grade/trunk_report.tcl grade/clock_nets.tcl
 
 # The grid is judged at two activities: the workload, whose segment currents
 # come from sign-off's IR run, and the data activity bound, whose power and
-# currents are computed here on sign-off's typical parasitics. The grid and
-# the workload currents can be pointed elsewhere to judge another grid.
+# currents are computed here on sign-off's typical parasitics.
 EM_DIR        := $(CHECKS)/em
-EM_GRID_DEF   ?= $(ROUTED)
-EM_GRID_DIR   ?= $(EM_DIR)/grid
-EM_WORKLOAD   ?= $(BUILD)/signoff_full/ir
+EM_GRID_DEF   := $(ROUTED)
+EM_GRID_DIR   := $(EM_DIR)/grid
 EM_OPENROAD   := $(OPENROAD) -exit -no_splash -no_init -threads 4
-SIGNOFF_POWER := $(BUILD)/signoff_full/power/instances.tsv
-SIGNOFF_TYP   := $(BUILD)/signoff_full/parasitics/typ_1p20V_25C.spef
+SIGNOFF_DIR   := $(BUILD)/signoff_full
+EM_SIGNOFF    := $(EM_DIR)/signoff
+EM_WORKLOAD   := $(EM_SIGNOFF)/ir
+SIGNOFF_POWER := $(EM_SIGNOFF)/power/instances.tsv
+SIGNOFF_TYP   := $(EM_SIGNOFF)/parasitics/typ_1p20V_25C.spef
+
+# The check keeps its own copy of sign-off's results, renewed whenever a
+# sign-off run is newer, because a copy of the build without sign-off's run
+# folder must still pass or fail on them.
+SIGNOFF_RESULTS := ir/VDD.current.csv ir/VSS.current.csv power/instances.tsv \
+                   parasitics/typ_1p20V_25C.spef
+
+define signoff_result
+$(EM_SIGNOFF)/$(1): $(wildcard $(SIGNOFF_DIR)/$(1))
+	mkdir -p $$(@D)
+	cp -p $(SIGNOFF_DIR)/$(1) $$@
+endef
+$(foreach result,$(SIGNOFF_RESULTS),$(eval $(call signoff_result,$(result))))
 
 $(EM_DIR)/trunks.tsv: $(ROUTED) $(SPEF_DIR)/slow.spef scripts/trunk_loads.tcl grade/clock_nets.tcl
 	mkdir -p $(EM_DIR)

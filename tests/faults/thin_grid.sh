@@ -13,7 +13,8 @@ mkdir -p $work
 
 # The bound's power does not hang on the grid. It is made first, so that the
 # currents written below are newer and make keeps them.
-make --no-print-directory build/checks/em/bound_power.tsv build/checks/em/trunks.tsv
+make --no-print-directory build/checks/em/bound_power.tsv build/checks/em/trunks.tsv \
+  build/checks/em/signoff/ir/VDD.current.csv build/checks/em/signoff/ir/VSS.current.csv
 
 ROUTED_DEF=build/flow/9_final.def THIN_DEF=$work/thin.def \
   $run tests/faults/thin_grid.tcl > $work/thin.log 2>&1
@@ -23,8 +24,8 @@ ROUTED_DEF=$work/thin.def EM_DIR=build/checks/em/grid \
   $run scripts/grid_shapes.tcl > $work/grid_shapes.log 2>&1
 grep "^GEOMETRY PASS" $work/grid_shapes.log
 
-ROUTED_DEF=$work/thin.def POWER_TABLE=build/signoff_full/power/instances.tsv \
-  CURRENT_DIR=build/signoff_full/ir $run scripts/grid_currents.tcl > $work/workload.log 2>&1
+ROUTED_DEF=$work/thin.def POWER_TABLE=build/checks/em/signoff/power/instances.tsv \
+  CURRENT_DIR=build/checks/em/signoff/ir $run scripts/grid_currents.tcl > $work/workload.log 2>&1
 grep "^GRID PASS" $work/workload.log
 
 ROUTED_DEF=$work/thin.def POWER_TABLE=build/checks/em/bound_power.tsv \
