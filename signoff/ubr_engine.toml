@@ -297,6 +297,7 @@ command = "make -W flow/floorplan.tcl -o build/flow/1_synth.v THREADS=4 floorpla
 says    = "the netlist no longer fits the frozen outline"
 needs   = ["build/flow/1_synth.v"]
 
+# -----------------------------------------------------------------------------
 # Hand-off views, committed from make views
 # -----------------------------------------------------------------------------
 
@@ -315,3 +316,15 @@ built     = "build/views/ubr_engine.sdc"
 [[rebuilt]]
 committed = "views/ubr_engine.scan"
 built     = "build/views/ubr_engine.scan"
+
+# -----------------------------------------------------------------------------
+# Fault planted for the current density check
+# -----------------------------------------------------------------------------
+
+# The grid thinned to four TopMetal1 straps a net, whose shapes and segment
+# currents replace the signed-off grid's in the copy
+[[fault]]
+name    = "thinned_grid"
+build   = "sh tests/faults/thin_grid.sh"
+command = "make check-em"
+says    = "over the limit"
