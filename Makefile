@@ -285,12 +285,24 @@ checks: check-floorplan check-clocks check-slew check-trunks check-em scan-sim x
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# Sign-off runs the planted faults' make commands itself. Without make's own
+# variables they run as typed, not in the mode of the make that called it
+# (a dry run would pass every fault's command).
+SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES signoff run signoff/$(DESIGN).toml
+
 # The views come first, because sign-off holds the committed ones to them.
-# The current density check and the test-input report read sign-off's
-# results, so they follow it.
+# The current density check reads sign-off's power and IR results through
+# its own copy of them, and a fault planted in a copy of the build needs that
+# copy. On a build without it, sign-off's power and IR checks run first and
+# the current density check takes its copy. The whole run then follows, and
+# the own checks after it renew the copy from the whole run.
 signoff: $(FLOW)/9_final.gds $(ROUTED) $(BUILD)/views/SHA256SUMS
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff_full $(SIGNOFF_ARGS) || status=1; \
+	if [ ! -f $(EM_WORKLOAD)/VDD.current.csv ]; then \
+	  $(SIGNOFF) --only power,ir --out $(BUILD)/signoff_full && \
+	  $(MAKE) --no-print-directory check-em || status=1; \
+	fi; \
+	$(SIGNOFF) --out $(BUILD)/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks report-test-inputs || status=1; \
 	exit $$status
 
