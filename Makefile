@@ -307,12 +307,14 @@ signoff: $(FLOW)/9_final.gds $(ROUTED) $(BUILD)/views/SHA256SUMS
 	exit $$status
 
 # The release: the build folder is emptied, and every stage, the views, the
-# whole sign-off with its release bars and a new record, and the own checks
-# follow. It must run in the project's own folder, where the lock check
-# finds the locked limits.
+# whole sign-off with its release bars, and the own checks follow. It must
+# run in the project's own folder, where the lock check finds the locked
+# limits. A release compares its figures with the committed record and
+# cannot write it, so a layout that moves them is recorded first with
+# SIGNOFF_ARGS=--record and the record committed.
 release:
 	rm -rf $(BUILD)/*
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # Timing, limits and clocks alone, for use between layouts
 signoff-timing: $(FLOW)/9_final.gds $(ROUTED)

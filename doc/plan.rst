@@ -446,10 +446,11 @@ In mode ``func``, ``scan_en`` and ``scan_mode`` are low. In mode ``shift``
 input. The tester holds ``scan_mode`` high for the whole test and both resets
 high while it shifts. It raises ``scan_en`` to shift and lowers it at least
 one 40 ns cycle before each capture edge, within the 16 ns input budget that
-the scan inputs also have. The constraints time ``scan_en`` against both
-clocks in mode ``shift``, so the enable tree, the first shift edge and the
-capture edge are checked at the slow and the fast corner. Every path between the clocks
-goes through a two-flop synchronizer or is held data qualified by one (Gray
+the scan inputs also have. The constraints time ``scan_en`` and both raw
+resets, which act directly in test mode, against both clocks in mode
+``shift``, so the enable tree, the first shift edge and the capture edge are
+checked at the slow and the fast corner. Every path between the clocks goes
+through a two-flop synchronizer or is held data qualified by one (Gray
 pointers, queue entries, the held status word and the crossing-reset
 handshake), and each such path has a bounded delay in the constraints.
 
