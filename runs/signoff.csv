@@ -12,5 +12,5 @@ ubr_engine,period_ns,7.52
 ubr_engine,power_mw,21.4771
 ubr_engine,setup_slack_ns,0.302609
 ubr_engine,synth_cells,29689
-ubr_engine,timed_endpoints,17307
+ubr_engine,timed_endpoints,21515
 ubr_engine,wire_length_um,1.31354e+06
