@@ -53,8 +53,8 @@ error when that name is not found exactly once.
                                                      clock gate tied low
    ``ring_valid_unreset``    ``xcheck``              ``ring_out_valid`` out of the ring  ``ring_out_valid x ring_out_sof 0``
                                                      node's reset (RTL patch)
-   ``tied_output_register``  ``equivalence``         data input of ``u_power.stk_valid`` ``differs from the RTL at stk_valid``
-                                                     tied low, placed netlist
+   ``tied_output_register``  ``equivalence``         ``u_power.stk_valid`` with its      ``differs from the RTL at stk_valid``
+                                                     D input tied low, placed netlist
    ``outgrown_outline``      floorplan stage         ``TAP_PAIRS`` = 4 (RTL patch),      ``the netlist no longer fits the frozen
                                                      synthesized again                   outline``
    ========================  ======================  ==================================  ===============================================

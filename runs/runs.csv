@@ -21,3 +21,9 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 20,10_bench_and_freeze.rst,sign-off,SIGNOFF PASS from a fresh clone with the final bench (make signoff); own checks all run and pass,0.559,0.000,0.097,0,0,34174,551188
 21,11_test_mode.rst,bench coverage and mutants,SIGNOFF PARTIAL on design bench coverage and mutants; 30 of 30 and 20 of 20 mutants caught,not run,not run,not run,not run,not run,not run,not run
 22,12_planted_faults.rst,sign-off (faults only),9 of 9 planted faults caught by the project's own checks in 112 s; every command passes on the clean copy,not run,not run,not run,not run,not run,34174,551188
+23,14_release.rst,sign-off,SIGNOFF FAIL on the record alone (exception figures moved) with scan_en timed in shift and the enable tree kept,0.303,0.000,0.098,0,0,33948,551325
+24,14_release.rst,sign-off,SIGNOFF FAIL: started by a dry run of make; the faults' make commands ran dry and printed nothing,0.303,0.000,0.067,0,0,33948,551325
+25,14_release.rst,sign-off (power and IR),SIGNOFF ERROR: a release cannot write the record,not run,not run,not run,not run,not run,33948,551325
+26,14_release.rst,sign-off (record),SIGNOFF PARTIAL: figures of bench size placement routing power slack and exceptions recorded,0.303,0.000,0.067,0,not run,33948,551325
+27,14_release.rst,release,SIGNOFF FAIL on the record alone (timed endpoints written by a partial run),0.303,0.000,0.067,0,0,33948,551325
+28,14_release.rst,release,SIGNOFF PASS with the release bars (make release from an emptied build in the project folder; lock and rebuilt pass; 10 of 10 faults caught); own checks all pass,0.303,0.000,0.067,0,0,33948,551325

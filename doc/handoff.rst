@@ -1,0 +1,339 @@
+.. ===========================================================================
+.. handoff.rst : integration notes for the chip
+.. ===========================================================================
+
+=================================
+ubr_engine integration notes
+=================================
+
+``ubr_engine`` is a hard block of 1,530.90 x 1,020.60 um with six SRAM
+macros inside, routed on Metal1 to Metal5 with its supply pins on
+TopMetal1. TopMetal2 is left to the chip. Four instances serve the eight
+user bands, share the chip's clock root with the output stacker and form one
+register ring. Every figure below comes from run 28, the release run
+``make release`` at commit ``048d053`` (tag ``v1.0``), unless another run
+is named.
+
+1 Views
+=======
+
+``make views`` writes the views of the signed-off database into
+``build/views/`` with a SHA-256 list of them. The small views are committed
+in ``views/`` and sign-off holds each to the rebuilt one. The views are
+given in the table below.
+
+.. table:: Views
+
+   ==========================  =========================================
+   file                        content
+   ==========================  =========================================
+   ``ubr_engine.lef``          abstract with antenna values on every
+                               signal pin
+   ``ubr_engine_slow.lib``     timing model, slow corner at end of life
+   ``ubr_engine_typical.lib``  timing model, typical corner
+   ``ubr_engine_fast.lib``     timing model, fast corner
+   ``ubr_engine.sdc``          functional constraints with every value
+                               resolved, for the chip's flat timing
+   ``ubr_engine.scan``         the twelve scan chains, flop by flop
+   ``ubr_engine.v``            routed netlist without fill cells (built)
+   ``ubr_engine.gds``          layout (built)
+   ``ubr_engine_*.spef``       parasitics at the slow, typical and fast
+                               corners (built)
+   ==========================  =========================================
+
+The models are functional-mode models without a driving cell on the ports.
+The model writer leaves derates out, so the slow model folds in the grade's
+late derate for its maximum arcs and hold checks and the early derate for
+its minimum arcs and setup checks. Its input checks err on the optimistic
+side by the derate difference on the path from the pin to its register
+(about 0.09 ns at ``chan_*`` and up to 0.34 ns at ``ring_in_*`` on the run 20
+database). The crossing bounds of the block's constraints are not in the
+models. For hold at the chip level, flat timing with the netlist and SPEF
+of the block is the reference, and hold inside the block reads a few
+picoseconds worse there than in the block alone.
+
+2 Pins
+======
+
+2.1 Pin map
+-----------
+
+Signal pins sit on the die edge, on Metal3 on the west and east edges and on
+Metal4 on the north and south edges. They are given in the table below, with
+the centre coordinates of the first and last pin of each group.
+
+.. table:: Pin map
+
+   =====  ======  =====================================  ================================
+   edge   layer   pins                                   position (um)
+   =====  ======  =====================================  ================================
+   west   Metal3  ``chan_q[11:0]``                       y 509.46 to 573.30
+   west   Metal3  ``chan_i[11:0]``                       y 620.34 to 692.58
+   west   Metal3  ``chan_valid``, ``chan_slot``          y 729.54, 746.34
+   east   Metal3  ``stk_i[13:0]``                        y 564.90 to 605.22
+   east   Metal3  ``stk_q[13:0]``                        y 625.38 to 654.78
+   east   Metal3  ``stk_valid``, ``stk_slot``            y 628.74, 640.50
+   north  Metal4  ``ring_rst_n``                         x 566.88
+   north  Metal4  ``ring_in_*`` (18 pins)                x 612.96 to 659.04
+   north  Metal4  ``ring_out_*`` (18 pins)               x 627.36 to 673.44
+   north  Metal4  ``ring_clk``, ``core_clk``             x 636.00, 669.60
+   south  Metal4  ``scan_in[11:0]``, ``scan_out[11:0]``  x 20.64 to 420.96
+   south  Metal4  ``scan_mode``, ``scan_en``             x 434.40, 435.36
+   south  Metal4  ``core_rst_n``                         x 436.32
+   =====  ======  =====================================  ================================
+
+The ``ring_in_*`` and ``ring_out_*`` pins are interleaved in one group of
+61 um in the gap between the two western north macros. ``views/ubr_engine.lef`` gives
+every pin's exact shape.
+
+2.2 Placement of the four instances
+-----------------------------------
+
+The block may be placed in any of the four orientations R0, MX, MY and R180.
+Its grid has no pattern that a turn breaks: the supply pins are full-height
+TopMetal1 stripes, and horizontal TopMetal2 straps of the chip cross every
+stripe of both nets in any orientation. Nothing inside the block depends on
+the orientation. The chip must keep the ring pins of neighbouring instances
+close, because each ``ring_out_*`` pin drives the next instance's
+``ring_in_*`` pins within the budget below. Two instances placed north edge
+to north edge, the upper one mirrored (MX), face their ring pin groups
+across the channel between them at the same x.
+
+2.3 Register ring
+-----------------
+
+The ring runs from the chip's host port through the four engines and back:
+``ring_out_*`` of engine N drives ``ring_in_*`` of engine N+1, and the last
+engine's ``ring_out_*`` returns to the host. Each engine adds one ring cycle
+(interface specification, 5.1). The ring ports were signed off with the
+budgets and loads given in the table below, against the mean ``ring_clk``
+arrival at the block's registers.
+
+.. table:: Ring port budgets
+
+   ===============  ==========================  ==================  =========
+   port             outside the block, max/min  driver or load      clock
+   ===============  ==========================  ==================  =========
+   ``ring_in_*``    18.0 / 0.0 ns               ``sg13g2_buf_2``    40 ns
+   ``ring_out_*``   18.0 / 0.0 ns               50 fF               40 ns
+   ===============  ==========================  ==================  =========
+
+The chip wire and buffers from one engine's ``ring_out_*`` to the next one's
+``ring_in_*`` must therefore take at most 18 ns at the slow corner less the
+skew of ``ring_clk`` between the two engines, and at least the next engine's
+hold requirement given by its timing model.
+
+3 Clocks
+========
+
+``core_clk`` (7.52 ns) and ``ring_clk`` (40 ns) enter on the north edge and
+are asynchronous to each other. The block's own tree figures are given in the
+table below.
+
+.. table:: Clock tree of the block
+
+   =====================================  ===========  ===========  ===========
+   figure                                 slow, aged   typical      fast
+   =====================================  ===========  ===========  ===========
+   ``core_clk`` deepest sink, own report  1.469 ns     not run      0.617 ns
+   ``core_clk`` skew, every sink          0.069 ns     not run      0.046 ns
+   ``core_clk`` mean register arrival     1.328 ns     0.833 ns     0.568 ns
+   ``ring_clk`` mean register arrival     0.569 ns     0.350 ns     0.233 ns
+   ``core_clk`` insertion, model          1.387 ns     0.807 ns     0.556 ns
+   ``ring_clk`` insertion, model          0.472 ns     0.276 ns     0.192 ns
+   ``core_clk`` pin capacitance, model    18.2 fF      19.1 fF      20.2 fF
+   ``ring_clk`` pin capacitance, model    31.7 fF      31.2 fF      30.8 fF
+   =====================================  ===========  ===========  ===========
+
+The deepest sink and the skew come from the project's clock report, which
+counts the six macro clock pins with the registers, and the mean arrivals
+from sign-off, both behind an ``sg13g2_buf_2`` on the clock port. The model
+figures are the timing models' clock tree paths at the smallest input slew
+with no driving cell.
+
+The chip shares one clock root between the four engines and the stacker,
+and every sink of the five must stay within 2.7 ns of insertion delay and
+0.6 ns of skew at the slow (aged) and the fast corner. The block takes
+1.469 ns of the 2.7 ns and 0.069 ns of the 0.6 ns at the slow corner. The
+chip's root and its branch to each engine must therefore:
+
+* reach each engine's ``core_clk`` pin within 1.23 ns (2.7 ns less 1.469 ns) at the slow
+  corner, so that the deepest sink stays within 2.7 ns;
+* arrive at the five clock pins within 0.6 ns less the largest skew inside
+  a block (0.069 ns here, and the stacker's own) of each other, at both
+  corners, with the fast corner's smaller insertion (0.617 ns) in mind;
+* keep the clock pin slew near that of ``sg13g2_buf_2`` on these pins
+  (the block's tree was signed off behind that driver).
+
+4 Supplies
+==========
+
+4.1 Pins
+--------
+
+The block's grid runs Metal1 rails to TopMetal1 stripes, and Metal5 straps
+over the macros (their pins are on Metal4). Its supply pins are the
+TopMetal1 stripes, each 4.0 um wide and running from y 11.12 to 1,009.48 um.
+Their pattern is given in the table below.
+
+.. table:: TopMetal1 supply pins
+
+   =====  =======  =========================  =======
+   net    stripes  centres (um)               pitch
+   =====  =======  =========================  =======
+   VDD    25       x = 29.52 + 60 k, k 0..24  60 um
+   VSS    25       x = 59.52 + 60 k, k 0..24  60 um
+   =====  =======  =========================  =======
+
+The chip joins them from its TopMetal2 grid with TopVia2 at every crossing.
+The block's IR drop assumes every stripe is fed, so the chip's straps must
+cross each of them.
+
+4.2 Currents and drop
+---------------------
+
+The currents of each rail are given in the table below. The workload is
+sign-off's simulated workload at the typical corner. The bound activity lets
+every data pin toggle once per ``core_clk`` cycle and every clock run with all
+clock gates open, which is more than any register-fed net can do without
+glitches (``runs/13_current_density.rst``).
+
+.. table:: Supply currents
+
+   ==================  =========  ========================
+   activity            power      current of each rail
+   ==================  =========  ========================
+   workload            21.48 mW     17.9 mA
+   bound               161.1 mW     134 mA
+   ==================  =========  ========================
+
+The static drop inside the block, with ideal supplies at its TopMetal1
+pins, is 0.052 % (0.63 mV) of the supply at the workload. The specification allows 3 %
+per rail for the whole chip, and the drops of the levels add, so the chip's
+grid and bumps may take the rest (about 2.9 %). At the bound activity
+the block's drop scales with its current, about 7.5 times the workload's.
+
+The current density of the block's grid and clock trunks is checked against
+the kit's limits by ``make check-em`` (least margin 3.4 on the grid
+and 12.9 on the trunks at the bound activity, run 28). Those
+limits hold for 11 years at 105 C, not for the grade's 15 years at 125 C
+(open item 8).
+
+5 Test
+======
+
+5.1 Scan chains
+---------------
+
+Every register of the block is a scan flop on one of twelve chains. Chains
+0 to 10 hold ``core_clk`` registers (354 or 355 flops each) and chain 11 the
+``ring_clk`` registers (300 flops). The chains need no lockup latch, because
+no chain mixes clocks. ``views/ubr_engine.scan`` lists every chain flop by
+flop from the scan input, with the number of inversions along it, generated
+from the routed netlist by ``make views``.
+
+5.2 Tester
+----------
+
+The tester holds ``scan_mode`` high for the whole test and both resets high
+while it shifts. Both clocks run at 40 ns. ``scan_en`` is high to shift and
+falls at least one shift cycle before each capture edge. ``scan_en``,
+``scan_in[*]`` and both raw resets have a 16 ns input budget and
+``scan_out[*]`` a 16 ns output budget against the clock of their
+registers, and the block was signed off with these in its ``shift`` mode.
+With ``scan_mode`` high the reset synchronizers are bypassed and every
+memory enable is held low. The interface specification (7) gives what the
+block does in test mode.
+
+5.3 SRAM test
+-------------
+
+The six SRAMs are the kit's macros with a built-in test port
+(``A_BIST_*``). The block ties that port off, holds every memory enable low
+in test mode, and has no memory test controller. No production test path
+reaches the macros' contents or their test pins. Only functional patterns
+can reach them: tables loaded over the register ring and read back through
+the data path at the stacker output, which tests the cells that the
+patterns touch but gives no march test or diagnosis. This is an open test
+gap (open item 5). Closing it would take a change of the frozen RTL: either
+a memory test controller in the block that drives each macro's test port
+under a test-mode select, or the test port brought to block pins with a
+multiplexer, and a new layout with the extra pins.
+
+6 Resets and port budgets
+=========================
+
+Each reset acts on its own domain (interface specification, 3). Both assert
+without a clock and are released through synchronizers, so the chip may
+release them at any time. The core is out of reset on the fourth or fifth
+rising ``core_clk`` edge after ``core_rst_n`` rises, and the ring node
+registers the word at the third rising ``ring_clk`` edge after ``ring_rst_n``
+rises. After either reset the crossing between the two domains is usable at
+most 8 ring cycles plus 8 core cycles after the later reset rises. A
+chip reset sequence that releases both resets together, with both clocks
+running, and waits for ``STATUS.ready`` before the first table load meets
+every rule.
+
+The functional port budgets, counted outside the block from the mean clock
+arrival at the block's registers, are given in the table below.
+
+.. table:: Functional port budgets
+
+   =================  =========  ===================  ==================
+   port               clock      outside, max / min   driver or load
+   =================  =========  ===================  ==================
+   ``chan_*``         core_clk   3.0 / 0.0 ns         ``sg13g2_buf_2``
+   ``stk_*``          core_clk   3.4 / 0.0 ns         20 fF
+   ``ring_in_*``      ring_clk   18.0 / 0.0 ns        ``sg13g2_buf_2``
+   ``ring_out_*``     ring_clk   18.0 / 0.0 ns        50 fF
+   ``scan_out*``      per chain  3.4 / 0.0 ns         20 fF
+   =================  =========  ===================  ==================
+
+The block assumes of the chip:
+
+* ``scan_en`` and ``scan_mode`` held low in functional use;
+* clocks and resets driven by cells no weaker than ``sg13g2_buf_2``, with
+  the clock slew that such a driver gives;
+* the stacker registering ``stk_*`` on ``core_clk`` within 3.4 ns of wire
+  and logic, and the channelizer launching ``chan_*`` with at most 3.0 ns;
+* the supplies within the drop left in 4.2, at 1.2 V nominal.
+
+7 Metal fill and density
+========================
+
+The block's rows are filled with the kit's plain fill cells, so Activ and
+poly inside the rows are the cells' own. The block has no metal fill and
+was not checked against the density rules. The chip's fill must cover
+Metal1 to Metal5 and TopMetal1 inside the block's outline, keeping clear of
+the block's routing, and its density check must include the block. The
+abstract obstructs Metal1 to Metal5 over the whole block, so the chip's
+fill step needs the GDS, not the abstract. TopMetal2 is free for the chip.
+
+8 Open items
+============
+
+The open items of the block at release are listed below, each with its
+reason.
+
+1. The slow timing model's input checks err optimistically by up to
+   0.34 ns, because the model writer leaves derates out (section 1).
+2. The IR drop was computed with ideal supplies at the block's pins. The
+   chip's grid and bumps are not in it.
+3. DRC ran without the density rules, and sign-off treats the SRAMs as
+   black boxes in DRC and LVS, so their inside is not checked here.
+4. Power comes from zero-delay activity, so glitch power is left out.
+5. No production test path reaches the SRAMs' contents or test ports
+   (section 5.3).
+6. The bench checks test mode in capture at the functional clock periods
+   only. Shift is covered by the scan shift simulation of the routed
+   netlist, and the end of the crossing reset with a core clock slower
+   than a third of the ring clock is not checked.
+7. The RTL check proved all but 381 of 13,520 compare points (MAC
+   products), which rest on 20,000 random cycles.
+8. The kit's current density limits hold for 11 years at 105 C, not the
+   grade's 15 years at 125 C. The kit gives no activation energy or
+   exponent to carry them over. With 0.9 eV and an exponent of 2, which
+   are assumptions and not the kit's, the limits at the grade would be
+   about 0.43 times the kit's, so a margin of 2.3 would be needed. Contacts
+   have no limit in the technology LEF, and Joule heating of the clock nets
+   is not judged.
