@@ -79,7 +79,8 @@ The bench stops at 20 errors. The first errors were::
 
 Run 21 was ``signoff run signoff/ubr_engine.toml --only
 design,bench,coverage,mutants`` at commit ``17c86dd``. All eleven bench runs
-passed, and so did ``make bench`` and ``make bench-poppy``. It ended with::
+passed, and so did the two-state and four-state bench targets of the
+simulator include (tools/). It ended with::
 
   PASS  mutants      2 of 2 items passed, 206 s
   SIGNOFF PARTIAL ubr_engine (not signed off): 4 passed; not run: lock, ...
