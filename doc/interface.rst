@@ -65,6 +65,9 @@ register with only buffers between the register and the pin.
    ``scan_mode``        in   1      south              test mode
    ``scan_in``          in   12     south  per chain   scan chain inputs
    ``scan_out``         out  12     south  per chain   scan chain outputs
+   ``mbist_start``      in   1      south  core_clk    memory test start (8.2)
+   ``mbist_done``       out  1      south  core_clk    memory test ended (8.4)
+   ``mbist_fail``       out  1      south  core_clk    memory test found a fault (8.4)
    ===================  ===  =====  =====  ==========  =================================
 
 In functional use ``scan_en`` and ``scan_mode`` are held low, and section 7
@@ -96,8 +99,9 @@ it rises. Outputs presented before the third edge are unaffected.
 A core reset returns the core to these defaults: disabled, ``stk_valid`` low,
 bank 0 active, no fade, both phases zero, both frequency words and profiles
 zero, both gains unity (4096), both level estimates zero, both stored
-references 16384, history zero, sticky rate errors clear. Samples in flight
-are lost. The memory contents are not changed by any reset.
+references 16384, history zero, sticky rate errors clear, no memory test
+running and its results clear (8.4). Samples in flight are lost. The memory
+contents are not changed by any reset.
 
 3.2 Ring reset
 --------------
@@ -358,39 +362,44 @@ unchanged.
 
 Addresses are 12 bits. Table writes take 32-bit data; the ramp takes bits
 15:0. Every address not listed is refused. Reads are accepted in every state,
-including core reset, for the two readable registers only.
+including core reset, for the four readable registers only.
 
 .. table:: Register map
 
-   ===============  =============  ======  ==========  ====================================
-   address          name           access  class       contents
-   ===============  =============  ======  ==========  ====================================
-   0x000            ``CTRL``       W       control     [0] enable
-   0x001            ``STATUS``     R       local       see 5.3
-   0x002            ``ERROR``      R       local       see 5.3
-   0x003            ``ERR_CLEAR``  W       control     [0] refused, [8] rate 0, [9] rate 1
-                                                       (1 clears the bit)
-   0x004            ``TUNE_FREQ``  W       control     frequency word of the next request
-   0x005            ``TUNE_REQ``   W       tuning      [0] slot, [13:8] profile
-   0x008            ``FREQ0``      W       setup       frequency word of slot 0
-   0x009            ``PROFILE0``   W       setup       [5:0] profile of slot 0
-   0x00A            ``FREQ1``      W       setup       frequency word of slot 1
-   0x00B            ``PROFILE1``   W       setup       [5:0] profile of slot 1
-   0x100 - 0x1FF    ``NCO``        W       setup       NCO table word (low 8 bits address)
-   0x200 - 0x2FF    ``RAMP``       W       setup       ramp word, bits 15:0
-   0x400 - 0x4FF    ``SHADOW_LO``  W       shadow      ``lo`` macro of the shadow bank
-   0x500 - 0x5FF    ``SHADOW_HI``  W       shadow      ``hi`` macro of the shadow bank
-   0x600 - 0x6FF    ``ACTIVE_LO``  W       setup       ``lo`` macro of the active bank
-   0x700 - 0x7FF    ``ACTIVE_HI``  W       setup       ``hi`` macro of the active bank
-   ===============  =============  ======  ==========  ====================================
+   ===============  ================  ======  ==========  ====================================
+   address          name              access  class       contents
+   ===============  ================  ======  ==========  ====================================
+   0x000            ``CTRL``          W       control     [0] enable
+   0x001            ``STATUS``        R       local       see 5.3
+   0x002            ``ERROR``         R       local       see 5.3
+   0x003            ``ERR_CLEAR``     W       control     [0] refused, [8] rate 0, [9] rate 1
+                                                          (1 clears the bit)
+   0x004            ``TUNE_FREQ``     W       control     frequency word of the next request
+   0x005            ``TUNE_REQ``      W       tuning      [0] slot, [13:8] profile
+   0x006            ``MBIST_CTRL``    W       setup       [0] start a memory test (8.2)
+   0x008            ``FREQ0``         W       setup       frequency word of slot 0
+   0x009            ``PROFILE0``      W       setup       [5:0] profile of slot 0
+   0x00A            ``FREQ1``         W       setup       frequency word of slot 1
+   0x00B            ``PROFILE1``      W       setup       [5:0] profile of slot 1
+   0x00C            ``MBIST_STATUS``  R       local       memory test status (8.4)
+   0x00D            ``MBIST_FAIL``    R       local       first failure of the memory test (8.4)
+   0x100 - 0x1FF    ``NCO``           W       setup       NCO table word (low 8 bits address)
+   0x200 - 0x2FF    ``RAMP``          W       setup       ramp word, bits 15:0
+   0x400 - 0x4FF    ``SHADOW_LO``     W       shadow      ``lo`` macro of the shadow bank
+   0x500 - 0x5FF    ``SHADOW_HI``     W       shadow      ``hi`` macro of the shadow bank
+   0x600 - 0x6FF    ``ACTIVE_LO``     W       setup       ``lo`` macro of the active bank
+   0x700 - 0x7FF    ``ACTIVE_HI``     W       setup       ``hi`` macro of the active bank
+   ===============  ================  ======  ==========  ====================================
 
-Writes to ``CTRL`` and ``TUNE_REQ`` are busy-making writes (5.4).
+Writes to ``CTRL``, ``TUNE_REQ`` and ``MBIST_CTRL`` are busy-making writes
+(5.4).
 
 5.3 Status and error
 --------------------
 
-``STATUS`` and ``ERROR`` are read from the ring node's copy of the core's
-status, which is refreshed at least every 4 ring cycles.
+``STATUS``, ``ERROR``, ``MBIST_STATUS`` and ``MBIST_FAIL`` are read from the
+ring node's copy of the core's status, which is refreshed at least every 4
+ring cycles.
 
 .. table:: STATUS bits
 
@@ -404,6 +413,7 @@ status, which is refreshed at least every 4 ring cycles.
    4      fade_slot  the slot of that fade
    5      bank       the active bank
    6      busy       the ring node's view is busy (5.4)
+   7      test       a memory test is running (8)
    15:8   step       the fade step of the last faded sample, 0 outside a fade
    =====  =========  =================================================================
 
@@ -429,21 +439,21 @@ The ring node decides acceptance from its own view of the core, which is
 taken from the last status copy. It marks the core busy as soon as it accepts
 a busy-making write, and counts those writes modulo 16. The core returns the
 count of busy-making writes that it has executed with every status copy. The
-view is ``busy`` while the counts differ, and otherwise follows the status:
-``disabled`` (drained), ``draining`` (disabled, not drained), ``enabled`` or
-``fade``. After the crossing handshake the view starts as ``busy`` until the
+view is ``test`` while the status shows a memory test running, else ``busy``
+while the counts differ, and otherwise follows the status: ``disabled``
+(drained), ``draining`` (disabled, not drained), ``enabled`` or ``fade``. After the crossing handshake the view starts as ``busy`` until the
 first status copy with equal counts.
 
 .. table:: Acceptance of writes (target class against the view of the core)
 
-   ==========  =========  =========  ==========  =========  ===========
-   class       reset      disabled   draining    enabled    fade, busy
-   ==========  =========  =========  ==========  =========  ===========
-   setup       refused    accepted   refused     refused    refused
-   shadow      refused    accepted   accepted    accepted   refused
-   control     refused    accepted   accepted    accepted   accepted
-   tuning      refused    refused    refused     accepted   refused
-   ==========  =========  =========  ==========  =========  ===========
+   ==========  =========  =========  =========  ==========  =========  ===========
+   class       reset      test       disabled   draining    enabled    fade, busy
+   ==========  =========  =========  =========  ==========  =========  ===========
+   setup       refused    refused    accepted   refused     refused    refused
+   shadow      refused    refused    accepted   accepted    accepted   refused
+   control     refused    refused    accepted   accepted    accepted   accepted
+   tuning      refused    refused    refused    refused     accepted   refused
+   ==========  =========  =========  =========  ==========  =========  ===========
 
 A write is also refused when the write queue has no free entry. A refused write
 is not executed, its frame's ``refused`` bit is set, and ``ERROR.refused`` is
@@ -485,6 +495,10 @@ takes effect in the cycle it executes. The order of two frames is kept.
    reset of either domain with writes queued             the queued writes are dropped (3.3)
    sample of one slot sooner than ``ROUND``              dropped, rate error set, other slot unaffected
    samples of both slots in consecutive cycles           both accepted; order of results equals order of samples
+   memory test requested while enabled, draining or in   refused, ``MBIST_STATUS.refused`` set (8.2)
+   a fade
+   any write while the status shows a memory test        refused (view ``test``)
+   control write queued behind ``MBIST_CTRL``            not carried out if it executes during the test (8.3)
    ====================================================  ======================================================
 
 7 Test mode
@@ -578,8 +592,9 @@ crossing-reset flag.
 7.4 Memories
 ------------
 
-Every memory enable is held low, so no memory is read or written in test
-mode. The memories keep the contents they had when ``scan_mode`` rose,
+Every memory enable is held low, the enables of the memories' test port
+included, so no memory is read or written in test mode. A memory test
+start is refused, and a running test stops (8.5). The memories keep the contents they had when ``scan_mode`` rose,
 through shift, capture and resets. A table write that the ring node accepts
 is executed by the core (5.5) but leaves its memory unchanged.
 
@@ -653,3 +668,206 @@ What the outputs show in test mode is given in the table below.
    ========================  =================================  ================================
 
 In the RTL, before the chains are inserted, ``scan_out`` is low (section 2).
+
+8 Memory test
+=============
+
+The block tests its six memories through their own test ports, so the
+functional memory paths are not changed by the test. A test writes and reads
+every bit of every memory at the core clock rate and leaves the results in
+two registers and on two pins. It is started by the tester in production and
+by the host over the ring in the field. The memory contents are lost, so the
+host reloads every table after a test.
+
+8.1 Memories
+------------
+
+The memories are numbered as given in the table below. Bank 0 and bank 1 are
+the physical banks, whichever of them is active (``STATUS.bank``).
+
+.. table:: Memory numbers
+
+   ======  ====================  =====  ================================
+   number  memory                width  contents
+   ======  ====================  =====  ================================
+   0       NCO table             32     ``NCO``
+   1       bank 0, ``lo`` half   32     coefficient lanes 0 and 1
+   2       bank 0, ``hi`` half   32     coefficient lanes 2 and 3
+   3       bank 1, ``lo`` half   32     coefficient lanes 0 and 1
+   4       bank 1, ``hi`` half   32     coefficient lanes 2 and 3
+   5       ramp                  16     ``RAMP``
+   ======  ====================  =====  ================================
+
+8.2 Start
+---------
+
+A test is requested in one of two ways:
+
+* by ``mbist_start``, which is sampled at every rising edge of ``core_clk``.
+  A request is made at the first rising edge S at which it is high after an
+  edge at which it was low. A level held high makes one request;
+* by a write of ``MBIST_CTRL`` with bit 0 set, which the ring node accepts
+  only in view ``disabled`` (5.4). S is then the rising edge that ends the
+  core cycle in which the write executes (5.5). A write with bit 0 clear
+  does nothing beyond counting as a busy-making write.
+
+The core takes the request at S if all of the following hold, and refuses it
+otherwise:
+
+* no test is running;
+* the engine is disabled and drained (``STATUS.enabled`` low and
+  ``STATUS.drained`` high in the core's own state at S);
+* no fade is requested or running;
+* ``scan_mode`` is low.
+
+A taken request clears the results of the last test and ``refused``, and
+sets ``running``. A refused request sets ``refused`` and changes nothing
+else, so a refused request during a test leaves that test running. Both take
+effect by rising edge S + 2.
+
+8.3 Sequence
+------------
+
+All six memories are tested in lock step, one access a cycle, through their
+test ports. For the ramp memory only bits 15:0 exist. A test runs the
+elements of the table below in order. In the table ``w X`` writes X with every
+bit enabled unless a mask is given, ``r X`` reads and compares with X, an
+arrow gives the address order (up from 0 to 255, down from 255 to 0), and
+``D`` is the background.
+
+.. table:: Test elements
+
+   =====  =======================================  ===========  ========
+   phase  element                                  background   accesses
+   =====  =======================================  ===========  ========
+   1      up (w D)                                 solid        256
+   1      up (r D, w ~D)                           solid        512
+   1      up (r ~D, w D)                           solid        512
+   1      down (r D, w ~D)                         solid        512
+   1      down (r ~D, w D)                         solid        512
+   1      up (r D)                                 solid        256
+   2      as phase 1                               checkerboard 2,560
+   3      up (w 0)                                 none         256
+   3      up (w 1 mask A, r A)                     none         512
+   3      up (w 0 mask ~A, r A)                    none         512
+   3      up (w 1 mask ~A, r 1)                    none         512
+   3      up (w 0 mask A, r ~A)                    none         512
+   3      up (w 1 mask ~A, r ~A)                   none         512
+   =====  =======================================  ===========  ========
+
+Phases 1 and 2 are the March C- algorithm on two backgrounds. The solid
+background D is 0 at every address. The checkerboard D is 0x55555555 at even
+addresses and 0xAAAAAAAA at odd ones, a logical checkerboard, because the
+memories' column order is not given in their views. In phase 3, ``mask A``
+writes only the bits that are set in A = 0x55555555, and ``mask ~A`` only the
+others, so every bit is once masked while it holds 0 and a 1 is written, and
+once masked while it holds 1 and a 0 is written. A masked bit must keep its
+value.
+
+A test makes 7,936 accesses to each memory. ``running`` is high from S + 2,
+and ``done`` rises at rising edge S + 7,944 at the latest and not before
+S + 7,937, which is 59.74 us after S at 133 MHz. Meanwhile:
+
+* samples are ignored, as for a disabled engine, and ``stk_valid`` stays low;
+* the ring node is in view ``test`` (5.4), so it refuses every write, and
+  reads are accepted as always;
+* a write that the core executes while a test runs is not carried out, and a
+  busy-making one is still counted (5.4). Such a write was accepted by the
+  ring node before its status copy showed the test;
+* nothing but the memory contents changes in the core.
+
+8.4 Results
+-----------
+
+Every read of the sequence is compared. A test runs to its end after a
+failure, so that every memory that fails is flagged. The first failing read
+is recorded: the earliest in the sequence, among memories failing at that
+read the lowest number, and within the word the lowest failing bit. The
+results are given in the tables below, and stay until the next taken request
+or a core reset.
+
+.. table:: MBIST_STATUS bits
+
+   =====  =========  =============================================================
+   bits   name       meaning
+   =====  =========  =============================================================
+   0      running    a test is running
+   1      done       the last taken test has ended
+   2      fail       the last test found a fault (with ``done``)
+   3      refused    the last request was refused
+   9:4    memories   bit 4 + n set when memory n failed a read
+   15:10  reserved   0
+   =====  =========  =============================================================
+
+.. table:: MBIST_FAIL fields
+
+   =====  =======  =======================================================
+   bits   name     meaning
+   =====  =======  =======================================================
+   15:13  memory   number of the memory of the first failing read
+   12:5   address  address of that read
+   4:0    bit      lowest failing bit of that read
+   =====  =======  =======================================================
+
+``MBIST_FAIL`` is zero until a failure is recorded. ``mbist_done`` and
+``mbist_fail`` are registered copies of ``done`` and ``fail``, each behind
+one register stage from the register that the ring reads.
+
+8.5 Interruptions
+-----------------
+
+The outcomes of events during a test are given in the table below. Memory
+contents are not defined after any test, passed, failed or stopped.
+
+.. table:: Events during a test
+
+   ===================================  ============================================
+   event                                outcome
+   ===================================  ============================================
+   core reset                           the test stops; results clear (3.1)
+   ring reset                           the test runs on; the crossing is reset as
+                                        in 3.3, and reads show the test again after
+                                        the handshake
+   ``scan_mode`` rises                  the test stops at once; ``running`` and
+                                        ``done`` are low and the other results are
+                                        not defined until the next core reset
+   another request                      refused, the test runs on
+   write accepted before the view       not carried out (8.3)
+   showed the test
+   ===================================  ============================================
+
+8.6 Use
+-------
+
+In production the tester starts the test once both resets have been released
+with ``scan_mode`` low and ``core_clk`` running at 7.52 ns. The engine is then
+disabled, drained and without a fade, as after any core reset. It raises
+``mbist_start``, waits 7,944 cycles or more, and checks ``mbist_done`` high
+and ``mbist_fail`` low. ``MBIST_STATUS`` and ``MBIST_FAIL`` can be read over
+the ring for diagnosis.
+
+In the field the host writes ``CTRL.enable = 0``, waits for ``STATUS.drained``
+with no fade, writes ``MBIST_CTRL`` with bit 0 set and reads ``MBIST_STATUS``
+until ``done`` is set. It then loads every table (``NCO``, ``RAMP``,
+``ACTIVE_LO``, ``ACTIVE_HI``, ``SHADOW_LO``, ``SHADOW_HI``) before it enables
+the engine again. The frequency words, profiles, phases, gains and history
+are kept.
+
+8.7 Fault coverage
+------------------
+
+The sequence detects, in every cell and at every address, stuck-at faults,
+transition faults in both directions, address decoder faults (an address that
+reaches no cell, several cells or another address's cell), and state,
+idempotent and inversion coupling between cells of different words. Phase 3
+detects a mask bit that does not mask and one that blocks its bit. Coupling
+between bits of one word is detected only where the two backgrounds set the
+two bits to different values.
+
+It does not detect loss of data over time (there is no pause), faults that
+only a second read shows, linked faults that mask each other, pattern
+sensitivity beyond the coupled pairs above, or delay faults slower than one
+cycle at 133 MHz that do not fail at the test's clock. The memories'
+functional ports (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``,
+``A_REN``) are bypassed by the test port, so faults on those inputs inside a
+memory are not detected by this test.

@@ -238,9 +238,10 @@ the pin registers and the read-capture register.
    ``u_ramp``        RM_IHPSG13_1P_256x16_c2_bm_bist  south  256 fade weights
    ================  ===============================  =====  ===========================
 
-Write masks are tied to all ones, ``A_DLY`` to 1 and the BIST ports off. The
-memory enable is held low while ``scan_mode`` is high. Contents are random
-after power-up and no reset changes them.
+Write masks are tied to all ones and ``A_DLY`` to 1. The test ports serve
+the memory test (3.2). Both memory enables, functional and test, are held
+low while ``scan_mode`` is high. Contents are random after power-up and no
+reset changes them.
 
 3.1 Read and hold budget
 ------------------------
@@ -279,6 +280,43 @@ The enable pins miss by about 0.2 ns at slow. Hold repair is therefore run
 at both corners on every driven memory input, 5 x (8 address + 32 data +
 3 control) + (8 + 16 + 3) = 242 pins. The negative setup of these
 pins leaves the delay that repair adds free at the slow corner.
+
+3.2 Memory test
+---------------
+
+The memory test of the interface specification (section 8) is run by a
+controller, ``ubr_mbist``, and by a test slice in each memory wrapper. The
+controller holds the element, address and phase counters, decides a start,
+and keeps the results. It broadcasts one access a cycle to the six wrappers
+as a few registered signals: the address, the read, write and enable bits,
+and two codes that give the data and the write mask. Both codes fall into
+even and odd bit positions only, because every pattern of the test is 0,
+1, 0x55555555 or 0xAAAAAAAA. Each wrapper registers the broadcast next to
+its macro and drives the test port from those registers, so each 32-bit
+data or mask bus is driven by two flops, and the hold buffers needed at the
+test pins sit on those two nets ahead of their fanout.
+
+The test port's clock pin ``A_BIST_CLK`` is tied to the wrapper's clock,
+the same leaf net as ``A_CLK``. The macro selects its clock by
+``A_BIST_EN``, and with both inputs on one net that selection cannot
+glitch. ``A_BIST_EN`` has no timing check in the macro's Liberty. It
+changes only in a cycle in which neither port is enabled, which an
+assertion in the wrapper checks. ``A_BIST_EN`` and ``A_BIST_MEN`` are held
+low by ``scan_mode`` like ``A_MEN``.
+
+Read data of the test port leaves through ``A_DOUT`` into the existing
+read-capture register, whose timing is unchanged. In the cycle after, the
+wrapper compares it with the expected word (from the same two codes),
+finds the lowest failing bit and registers a fail flag and a 5-bit index.
+The controller records the first failure from those six registers and the
+address pipeline that matches them.
+
+Every path of the test runs at 7.52 ns in mode ``func`` with no exception.
+A test takes 7,936 access cycles and a few cycles of pipeline, 59.74 us at
+the most. The controller and the slices add about 230 flops and 1,000 gates,
+about 25,000 um2 after scan, which raises the utilization of the frozen core
+by under two points. The status word that crosses to the ring grows by 26
+bits, and the ring node reads the two result registers from it.
 
 4 Timing budgets
 ================
@@ -333,7 +371,16 @@ table below.
    ``stk_*``         core_clk   7.30 - 3.4               3.90 ns
    ``ring_in_*``     ring_clk   40 - 18 - 0.22           21.78 ns
    ``ring_out_*``    ring_clk   40 - 18 - 0.22           21.78 ns
+   ``mbist_start``   core_clk   7.30 - 3.0               4.30 ns
+   ``mbist_done``,   core_clk   7.30 - 3.4               3.90 ns
+   ``mbist_fail``
    ================  =========  =======================  =========
+
+The memory test pins take the budgets of the core data ports, because the
+chip's test controller drives and samples them on ``core_clk``. In mode
+``shift`` they take the 16 ns scan budget, like ``scan_in`` and
+``scan_out``, and ``mbist_done`` and ``mbist_fail`` carry the 20 fF load of
+the scan outputs.
 
 4.3 Latency
 -----------
@@ -676,8 +723,8 @@ The pins are placed by edge as given in the table below.
    west    ``chan_*``                                     26
    east    ``stk_*``                                      30
    north   ``ring_*`` and ``core_clk``, in the north gap  39
-   south   ``core_rst_n`` and ``scan_*``, in the south    27
-           gap
+   south   ``core_rst_n``, ``scan_*`` and ``mbist_*``,    30
+           in the south gap
    ======  =============================================  ====
 
 Data flows from west to east through the band. The channelizer pins and the
