@@ -143,6 +143,26 @@ set_input_delay  {*}$ring_outside -min 0.0  [get_ports $ring_scan_in]
 set_output_delay {*}$ring_outside -max 16.0 [get_ports $ring_scan_out]
 set_output_delay {*}$ring_outside -min 0.0  [get_ports $ring_scan_out]
 
+# -----------------------------------------------------------------------------
+# Memory test pins, core_clk
+# -----------------------------------------------------------------------------
+
+# The chip's test controller drives and samples them on core_clk with the core
+# data port budgets, and with the scan budget while shifting.
+if {$SIGNOFF_MODE eq "shift"} {
+  set mbist_in_max  16.0
+  set mbist_out_max 16.0
+} else {
+  set mbist_in_max  3.0
+  set mbist_out_max 3.4
+}
+
+set_input_delay  {*}$core_outside -max $mbist_in_max  [get_ports mbist_start]
+set_input_delay  {*}$core_outside -min 0.0            [get_ports mbist_start]
+set_output_delay {*}$core_outside -max $mbist_out_max [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core_outside -min 0.0            [get_ports {mbist_done mbist_fail}]
+set_load 0.020 [get_ports {mbist_done mbist_fail}]
+
 # While shifting and capturing, the tester drives the scan enable and both
 # raw resets, which then act directly, as timed inputs within the scan
 # budget. Each reaches flops or clock gates of both clocks (the resets through

@@ -35,7 +35,7 @@ set min_gap_width     100.0
 set pins_west         {chan_*}
 set pins_east         {stk_*}
 set pins_north_gap    {ring_* core_clk}
-set pins_south_gap    {core_rst_n scan_*}
+set pins_south_gap    {core_rst_n scan_* mbist_*}
 set pin_layer_hor     Metal3
 set pin_layer_ver     Metal4
 

@@ -237,7 +237,8 @@ set edge_rules [list \
   {ring_*}     north $gap_north \
   {core_clk}   north $gap_north \
   {core_rst_n} south $gap_south \
-  {scan_*}     south $gap_south]
+  {scan_*}     south $gap_south \
+  {mbist_*}    south $gap_south]
 set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {

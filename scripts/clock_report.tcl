@@ -36,7 +36,10 @@ foreach inst [$block getInsts] {
     dict set macro_names [string map {\\ ""} [$inst getName]] 1
   }
 }
-set expected_macros [dict size $macro_names]
+# Each macro clocks its functional port on A_CLK and its test port on
+# A_BIST_CLK, and both pins are sinks of the tree.
+set macro_clock_pins {A_CLK A_BIST_CLK}
+set expected_macros [expr {[dict size $macro_names] * [llength $macro_clock_pins]}]
 
 set registers {}
 set macros {}
@@ -47,7 +50,7 @@ foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     fail "no rising arrival of $clock could be read at $name"
   }
   if {[dict exists $macro_names [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]]} {
-    lappend macros $name $late
+    lappend macros [string map {\\ ""} $name] $late
   } else {
     lappend registers $name $late
   }
@@ -57,7 +60,14 @@ if {[llength $registers] == 0} {
   fail "$clock reaches no register"
 }
 if {[llength $macros] / 2 != $expected_macros} {
-  fail "$clock reaches [expr {[llength $macros] / 2}] macro clock pins, the layout holds $expected_macros macros"
+  fail "$clock reaches [expr {[llength $macros] / 2}] macro clock pins, the layout's [dict size $macro_names] macros have $expected_macros"
+}
+foreach macro [dict keys $macro_names] {
+  foreach pin $macro_clock_pins {
+    if {![dict exists $macros "$macro/$pin"]} {
+      fail "$clock does not reach $macro/$pin"
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

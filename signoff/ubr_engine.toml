@@ -123,6 +123,45 @@ name     = "ring_rst_n"
 modes    = ["shift"]
 input_ns = [0.0, 16.0]
 
+# Memory test pins: core data port budgets, and the scan budget while shifting
+[[timing.port]]
+name     = "mbist_start"
+modes    = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = "mbist_done"
+modes     = ["func"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name      = "mbist_fail"
+modes     = ["func"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name     = "mbist_start"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "mbist_done"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "mbist_fail"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name    = "mbist_done"
+load_ff = 20
+
+[[timing.port]]
+name    = "mbist_fail"
+load_ff = 20
+
 # Loads and drivers
 [[timing.port]]
 name    = "stk_*"
