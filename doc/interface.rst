@@ -372,7 +372,8 @@ including core reset, for the four readable registers only.
    0x000            ``CTRL``          W       control     [0] enable
    0x001            ``STATUS``        R       local       see 5.3
    0x002            ``ERROR``         R       local       see 5.3
-   0x003            ``ERR_CLEAR``     W       control     [0] refused, [8] rate 0, [9] rate 1
+   0x003            ``ERR_CLEAR``     W       control     [0] refused, [1] dropped, [8] rate 0,
+                                                          [9] rate 1
                                                           (1 clears the bit)
    0x004            ``TUNE_FREQ``     W       control     frequency word of the next request
    0x005            ``TUNE_REQ``      W       tuning      [0] slot, [13:8] profile
@@ -423,12 +424,13 @@ ring cycles.
    bits   name      set when
    =====  ========  ==========================================================
    0      refused   this node refused a frame
+   1      dropped   a write was not carried out because a memory test ran (8.3)
    8      rate0     a sample of slot 0 was dropped under the rate contract
    9      rate1     a sample of slot 1 was dropped under the rate contract
    =====  ========  ==========================================================
 
 Bit 0 is kept by the ring node across a core reset and is cleared by an
-accepted ``ERR_CLEAR`` or a ring reset. Bits 8 and 9 are cleared by
+accepted ``ERR_CLEAR`` or a ring reset. Bits 1, 8 and 9 are cleared by
 ``ERR_CLEAR`` or a core reset.
 
 5.4 Acceptance
@@ -594,9 +596,10 @@ crossing-reset flag.
 
 Every memory enable is held low, the enables of the memories' test port
 included, so no memory is read or written in test mode. A memory test
-start is refused, and a running test stops (8.5). The memories keep the contents they had when ``scan_mode`` rose,
-through shift, capture and resets. A table write that the ring node accepts
-is executed by the core (5.5) but leaves its memory unchanged.
+start is refused, and a running test stops (8.5). The memories keep the
+contents they had when ``scan_mode`` rose, through shift, capture and
+resets, unless a memory test was running then. A table write that the ring
+node accepts is executed by the core (5.5) but leaves its memory unchanged.
 
 Because the read data registers see no new memory output, the values of
 ``stk_i`` and ``stk_q`` are not defined in test mode. Acceptance of samples
@@ -720,10 +723,14 @@ otherwise:
 * no fade is requested or running;
 * ``scan_mode`` is low.
 
-A taken request clears the results of the last test and ``refused``, and
-sets ``running``. A refused request sets ``refused`` and changes nothing
-else, so a refused request during a test leaves that test running. Both take
-effect by rising edge S + 2.
+A request made while no test is running clears the results of the last test
+(``done``, ``fail``, the memory flags and ``MBIST_FAIL``), whether it is
+taken or refused. A taken request then sets ``running`` and clears
+``refused``, and a refused one sets ``refused``. A request made while a test
+is running only sets ``refused``, and that test runs on. The outcome takes
+effect by rising edge S + 2, and a ``MBIST_CTRL`` write is counted as a
+busy-making write (5.4) in the same status copy that first shows its
+outcome, so the ring node's view is ``busy`` until the status shows it.
 
 8.3 Sequence
 ------------
@@ -764,17 +771,25 @@ others, so every bit is once masked while it holds 0 and a 1 is written, and
 once masked while it holds 1 and a 0 is written. A masked bit must keep its
 value.
 
-A test makes 7,936 accesses to each memory. ``running`` is high from S + 2,
-and ``done`` rises at rising edge S + 7,944 at the latest and not before
-S + 7,937, which is 59.74 us after S at 133 MHz. Meanwhile:
+A test makes 7,936 accesses to each memory. The test port is selected
+(``A_BIST_EN``) before the first access and released after the last, and
+the memory's data sheet forbids any access in the cycle before and the cycle
+after each change of the selection, so both ports are idle then. ``running``
+is high from S + 2, and ``done`` rises at a rising edge from S + 7,940 to
+S + 7,956, which is at most 59.83 us after S at 133 MHz. Meanwhile:
 
 * samples are ignored, as for a disabled engine, and ``stk_valid`` stays low;
 * the ring node is in view ``test`` (5.4), so it refuses every write, and
   reads are accepted as always;
-* a write that the core executes while a test runs is not carried out, and a
-  busy-making one is still counted (5.4). Such a write was accepted by the
-  ring node before its status copy showed the test;
-* nothing but the memory contents changes in the core.
+* a write that the core executes while a test runs is not carried out, sets
+  ``ERROR.dropped``, and is still counted if it is busy-making (5.4). Such a
+  write was accepted by the ring node before its status copy showed a test
+  started from ``mbist_start``. A ``MBIST_CTRL`` write with bit 0 set is a
+  request instead (8.2);
+* nothing but the memory contents and the memories' read-capture registers
+  changes in the core. The core reads every table word again before it uses
+  it after an enable (4.7), so no result depends on what the test left in
+  those registers.
 
 8.4 Results
 -----------
@@ -810,8 +825,9 @@ or a core reset.
    =====  =======  =======================================================
 
 ``MBIST_FAIL`` is zero until a failure is recorded. ``mbist_done`` and
-``mbist_fail`` are registered copies of ``done`` and ``fail``, each behind
-one register stage from the register that the ring reads.
+``mbist_fail`` are copies of ``done`` and ``fail`` one register stage later,
+so ``mbist_done`` is low from S + 3 until it rises between S + 7,941 and
+S + 7,957.
 
 8.5 Interruptions
 -----------------
@@ -824,11 +840,14 @@ contents are not defined after any test, passed, failed or stopped.
    ===================================  ============================================
    event                                outcome
    ===================================  ============================================
-   core reset                           the test stops; results clear (3.1)
+   core reset                           the test stops; results clear (3.1); the
+                                        test port can be released in the cycle
+                                        after an access
    ring reset                           the test runs on; the crossing is reset as
                                         in 3.3, and reads show the test again after
                                         the handshake
-   ``scan_mode`` rises                  the test stops at once; ``running`` and
+   ``scan_mode`` rises                  the test stops at once, and every memory
+                                        enable falls with it; ``running`` and
                                         ``done`` are low and the other results are
                                         not defined until the next core reset
    another request                      refused, the test runs on
@@ -842,13 +861,16 @@ contents are not defined after any test, passed, failed or stopped.
 In production the tester starts the test once both resets have been released
 with ``scan_mode`` low and ``core_clk`` running at 7.52 ns. The engine is then
 disabled, drained and without a fade, as after any core reset. It raises
-``mbist_start``, waits 7,944 cycles or more, and checks ``mbist_done`` high
-and ``mbist_fail`` low. ``MBIST_STATUS`` and ``MBIST_FAIL`` can be read over
-the ring for diagnosis.
+``mbist_start``, checks ``mbist_done`` low 3 cycles after the edge at which
+the block sees it high, checks ``mbist_done`` high and ``mbist_fail`` low
+7,960 cycles after that edge, and lowers ``mbist_start`` again before the
+next test. ``MBIST_STATUS`` and ``MBIST_FAIL`` can be read over the ring
+for diagnosis.
 
 In the field the host writes ``CTRL.enable = 0``, waits for ``STATUS.drained``
-with no fade, writes ``MBIST_CTRL`` with bit 0 set and reads ``MBIST_STATUS``
-until ``done`` is set. It then loads every table (``NCO``, ``RAMP``,
+with no fade, and writes ``MBIST_CTRL`` with bit 0 set. It reads ``STATUS``
+until ``busy`` is low, so that the status copy covers the request, and then
+reads ``MBIST_STATUS`` until ``done`` or ``refused`` is set. It then loads every table (``NCO``, ``RAMP``,
 ``ACTIVE_LO``, ``ACTIVE_HI``, ``SHADOW_LO``, ``SHADOW_HI``) before it enables
 the engine again. The frequency words, profiles, phases, gains and history
 are kept.
@@ -869,5 +891,7 @@ only a second read shows, linked faults that mask each other, pattern
 sensitivity beyond the coupled pairs above, or delay faults slower than one
 cycle at 133 MHz that do not fail at the test's clock. The memories'
 functional ports (``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``, ``A_WEN``,
-``A_REN``) are bypassed by the test port, so faults on those inputs inside a
-memory are not detected by this test.
+``A_REN``) are bypassed by the test port, so faults on those inputs and on
+the nets that drive them are not detected by this test, and scan holds the
+memories off. A functional pattern (tables loaded over the ring and traffic
+compared with the reference model, fades both ways) covers them.

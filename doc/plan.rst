@@ -297,12 +297,20 @@ data or mask bus is driven by two flops, and the hold buffers needed at the
 test pins sit on those two nets ahead of their fanout.
 
 The test port's clock pin ``A_BIST_CLK`` is tied to the wrapper's clock,
-the same leaf net as ``A_CLK``. The macro selects its clock by
-``A_BIST_EN``, and with both inputs on one net that selection cannot
-glitch. ``A_BIST_EN`` has no timing check in the macro's Liberty. It
-changes only in a cycle in which neither port is enabled, which an
-assertion in the wrapper checks. ``A_BIST_EN`` and ``A_BIST_MEN`` are held
-low by ``scan_mode`` like ``A_MEN``.
+the same leaf net as ``A_CLK``. The macro selects its port, clock included,
+by ``A_BIST_EN``, which its data sheet samples at the rising edge and which
+must not change in the cycle before or after an access of either port. The
+controller therefore selects the test port two cycles before the first
+access and releases it two cycles after the last, and each wrapper holds
+``A_MEN`` low from the start of a test until two cycles after the release.
+An assertion in the wrapper checks both idle cycles. The Liberty has no
+timing check on ``A_BIST_EN``, so the constraints add a data check against
+``A_BIST_CLK`` with a setup of 1.0 ns and a hold of 0.95 ns at every
+corner, above the worst setup and hold of ``A_BIST_MEN`` over the corners
+(0.97 and 0.91 ns at the slow one). ``A_BIST_EN`` and
+``A_BIST_MEN`` are held low by ``scan_mode`` like ``A_MEN``. A core reset
+during a test can release the port in the cycle after an access, which the
+interface specification (8.5) allows for by leaving the contents undefined.
 
 Read data of the test port leaves through ``A_DOUT`` into the existing
 read-capture register, whose timing is unchanged. In the cycle after, the
@@ -312,8 +320,8 @@ The controller records the first failure from those six registers and the
 address pipeline that matches them.
 
 Every path of the test runs at 7.52 ns in mode ``func`` with no exception.
-A test takes 7,936 access cycles and a few cycles of pipeline, 59.74 us at
-the most. The controller and the slices add about 230 flops and 1,000 gates,
+A test takes 7,936 access cycles and at most 20 cycles of selection, idle
+cycles and pipeline, 59.83 us at the most. The controller and the slices add about 230 flops and 1,000 gates,
 about 25,000 um2 after scan, which raises the utilization of the frozen core
 by under two points. The status word that crosses to the ring grows by 26
 bits, and the ring node reads the two result registers from it.
