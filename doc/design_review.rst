@@ -342,3 +342,107 @@ below. They are listed in the table below.
        equivalence, frozen outline), and a tenth for the current density
        check.
      - Sign-off faults check, run 22 onwards.
+
+6 Cases found in the memory test review
+=======================================
+
+The specification and plan of the memory test (interface 8, plan 3.2) were
+reviewed before its RTL was written. The faults found are cases M1 to M5,
+and cases M6 to M10 are the events that the test must meet. All are listed
+in the table below, where ``memory_test`` is the testbench run of the test.
+
+.. list-table:: Cases M1 to M10
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The count of a ``MBIST_CTRL`` write stepped before its outcome, so
+       one status copy could show equal counts, no test and ``drained``.
+       The ring node then accepted table writes that the test later
+       swallowed without any error, and reads showed the last test's
+       ``done``. A ``MBIST_CTRL`` write reaching a pin-started test had two
+       outcomes in the text.
+     - high
+     - The count and the outcome appear in one status copy, and a request
+       made while idle clears the last results, taken or refused
+       (interface 8.2). A write swallowed by a test sets ``ERROR.dropped``
+       (interface 5.3, 8.3). ``MBIST_CTRL`` during a test is a refused
+       request. The host waits for ``STATUS.busy`` low before it reads
+       the results (interface 8.6).
+     - ``memory_test``: ring start with status reads and writes behind
+       it, a write racing a pin start.
+   * - M2
+     - ``A_BIST_EN`` has no check in the memories' Liberty, and the plan
+       changed it next to accesses. The data sheet forbids any access in
+       the cycle before and after a change of the selection.
+     - high
+     - Selection two cycles before the first access and release two
+       cycles after the last, ``A_MEN`` held low around both, a data check
+       on ``A_BIST_EN`` in the constraints, and an assertion in each
+       wrapper (plan 3.2). Interrupted tests leave the contents undefined
+       (interface 7.4, 8.5).
+     - Wrapper assertions and the memory models' data-sheet assertion in
+       every run, sign-off slack on the data checks.
+   * - M3
+     - The functional memory inputs and the nets that drive them are
+       tested by nothing in production: scan holds the memories off and
+       the test uses the test port.
+     - medium
+     - Stated as a gap of the test (interface 8.7), with a functional
+       pattern over the ring as the cover. No hardware was added, because
+       the test keeps the functional memory paths as they are.
+     - Field sequence of ``memory_test`` (reload, fades both ways, traffic
+       bit-exact), as the model of such a pattern.
+   * - M4
+     - The tester could strobe ``mbist_done`` one cycle early, and a
+       refused start or a start pin held high left the last run's pass on
+       the pins.
+     - medium
+     - The pin window is given (interface 8.4), the tester checks
+       ``mbist_done`` low after the start and lowers the pin between tests
+       (interface 8.6), and any request made while idle clears the
+       results.
+     - ``memory_test``: pin window, held start, refused start.
+   * - M5
+     - The kit's memory model never fails, so a compare stuck at pass or a
+       wrong first-failure record passed every test at the ports. The
+       read-capture registers hold test data afterwards.
+     - high
+     - The testbench's own memory models carry one planted fault each,
+       with a reference of the algorithm for the expected record. The
+       specification states what the capture registers hold and why no
+       result uses it (interface 8.3).
+     - ``memory_test``: six fault classes in each of the six memories, two
+       faults at one read.
+   * - M6
+     - A start during traffic.
+     - medium
+     - Refused, ``MBIST_STATUS.refused`` set (interface 8.2).
+     - ``memory_test``.
+   * - M7
+     - A ring write or a tuning request during the test.
+     - high
+     - Refused by view ``test`` (interface 5.4), or not carried out with
+       ``ERROR.dropped`` set (interface 8.3).
+     - ``memory_test``.
+   * - M8
+     - A core reset during the test.
+     - medium
+     - The test stops and its results clear (interface 8.5).
+     - ``memory_test``.
+   * - M9
+     - ``scan_mode`` raised during the test.
+     - medium
+     - The test stops and every memory enable falls (interface 7.4, 8.5).
+     - ``memory_test``.
+   * - M10
+     - Reload after the test, then traffic.
+     - high
+     - The host reloads every table (interface 8.6), and the core reads
+       every table word again after an enable (interface 4.7).
+     - ``memory_test``: field sequence, traffic bit-exact to the model.
