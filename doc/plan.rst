@@ -684,7 +684,11 @@ below.
                                                 (1,519.20, 1,009.26)
    =====  ====================  ==============  ================================
 
-Utilization at placement start is 51.96% on this outline.
+Utilization at placement start is 51.96% on this outline. A change after
+freeze may fill the frozen core up to 55% at placement start, and the
+floorplan stage stops beyond it. The limit passes the memory test (3.2) and
+stops an RTL that has gained a fourth tap pair on top of it, about 32,000
+um2 after scan.
 
 7.2 Macros and pins
 -------------------

@@ -18,6 +18,10 @@ set mfg_grid          0.005
 set frozen_die        {1530.90 1020.60}
 set frozen_core       {11.52 11.34 1519.20 1009.26}
 
+# Changes after freeze may fill the frozen core up to this utilization at
+# placement start
+set frozen_max_util   0.55
+
 # Macro halos in um: pin edge faces the band, the other sides face the
 # gaps. The pin-edge halo is a routing channel of about 47 Metal3 and 47
 # Metal5 tracks for the escape of 100 to 130 signal pins a macro.

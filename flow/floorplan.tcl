@@ -71,13 +71,16 @@ set core_x0   [expr {floor(($die_w - $core_w) / 2 / $site_width) * $site_width}]
 set core_y0   $margin_y
 
 # After RTL freeze the outline is fixed. The derived outline above is still
-# reported, and must stay within one row and one site of the frozen one.
+# reported, and the cells after scan and the macros must fill the frozen core
+# to no more than the utilization that changes after freeze may reach.
 if {[info exists frozen_die] && [llength $frozen_die] == 2} {
   lassign $frozen_die frozen_w frozen_h
   lassign $frozen_core fx0 fy0 fx1 fy1
-  if {abs($frozen_h - $die_h) > $row_height + 1e-6 || abs($frozen_w - $die_w) > $aspect_w_over_h * $row_height + 1e-6} {
-    puts [format "derived die %.2f x %.2f um, frozen die %.2f x %.2f um" $die_w $die_h $frozen_w $frozen_h]
-    error "floorplan.tcl: the netlist no longer fits the frozen outline at $target_util"
+  set frozen_util [expr {($scan_area + $macro_area) / (($fx1 - $fx0) * ($fy1 - $fy0))}]
+  if {$frozen_util > $frozen_max_util} {
+    puts [format "derived die %.2f x %.2f um, frozen die %.2f x %.2f um, %.2f %% of the frozen core" \
+      $die_w $die_h $frozen_w $frozen_h [expr {100 * $frozen_util}]]
+    error "floorplan.tcl: the netlist no longer fits the frozen outline at $frozen_max_util"
   }
   set die_w   $frozen_w
   set die_h   $frozen_h
