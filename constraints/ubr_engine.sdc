@@ -211,20 +211,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # -----------------------------------------------------------------------------
-# Memory test port selection, core_clk
-# -----------------------------------------------------------------------------
-
-# The memories' Liberty has no check on A_BIST_EN, although the data sheet
-# samples it at the rising edge. Each macro gets a data check against its
-# test port clock with a setup and hold above those of A_BIST_MEN at every
-# corner, so the selection is timed like the other test port pins.
-foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] {
-  set name [get_full_name $macro]
-  set_data_check -rise_from [get_pins $name/A_BIST_CLK] -to [get_pins $name/A_BIST_EN] -setup 1.0
-  set_data_check -rise_from [get_pins $name/A_BIST_CLK] -to [get_pins $name/A_BIST_EN] -hold 0.95
-}
-
-# -----------------------------------------------------------------------------
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 

@@ -382,12 +382,12 @@ in the table below, where ``memory_test`` is the testbench run of the test.
        the cycle before and after a change of the selection.
      - high
      - Selection two cycles before the first access and release two
-       cycles after the last, ``A_MEN`` held low around both, a data check
-       on ``A_BIST_EN`` in the constraints, and an assertion in each
-       wrapper (plan 3.2). Interrupted tests leave the contents undefined
-       (interface 7.4, 8.5).
+       cycles after the last, ``A_MEN`` held low around both, and an
+       assertion in each wrapper (plan 3.2). A data check in the
+       constraints was tried and dropped (plan 3.2). Interrupted tests
+       leave the contents undefined (interface 7.4, 8.5).
      - Wrapper assertions and the memory models' data-sheet assertion in
-       every run, sign-off slack on the data checks.
+       every run and every gate-level run.
    * - M3
      - The functional memory inputs and the nets that drive them are
        tested by nothing in production: scan holds the memories off and

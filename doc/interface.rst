@@ -377,13 +377,13 @@ including core reset, for the four readable registers only.
                                                           (1 clears the bit)
    0x004            ``TUNE_FREQ``     W       control     frequency word of the next request
    0x005            ``TUNE_REQ``      W       tuning      [0] slot, [13:8] profile
-   0x006            ``MBIST_CTRL``    W       setup       [0] start a memory test (8.2)
    0x008            ``FREQ0``         W       setup       frequency word of slot 0
    0x009            ``PROFILE0``      W       setup       [5:0] profile of slot 0
    0x00A            ``FREQ1``         W       setup       frequency word of slot 1
    0x00B            ``PROFILE1``      W       setup       [5:0] profile of slot 1
    0x00C            ``MBIST_STATUS``  R       local       memory test status (8.4)
    0x00D            ``MBIST_FAIL``    R       local       first failure of the memory test (8.4)
+   0x00E            ``MBIST_CTRL``    W       setup       [0] start a memory test (8.2)
    0x100 - 0x1FF    ``NCO``           W       setup       NCO table word (low 8 bits address)
    0x200 - 0x2FF    ``RAMP``          W       setup       ramp word, bits 15:0
    0x400 - 0x4FF    ``SHADOW_LO``     W       shadow      ``lo`` macro of the shadow bank
@@ -712,7 +712,8 @@ A test is requested in one of two ways:
 * by a write of ``MBIST_CTRL`` with bit 0 set, which the ring node accepts
   only in view ``disabled`` (5.4). S is then the rising edge that ends the
   core cycle in which the write executes (5.5). A write with bit 0 clear
-  does nothing beyond counting as a busy-making write.
+  does nothing beyond counting as a busy-making write. A level of
+  ``mbist_start`` held high through a core reset makes no request.
 
 The core takes the request at S if all of the following hold, and refuses it
 otherwise:

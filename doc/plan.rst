@@ -303,11 +303,14 @@ must not change in the cycle before or after an access of either port. The
 controller therefore selects the test port two cycles before the first
 access and releases it two cycles after the last, and each wrapper holds
 ``A_MEN`` low from the start of a test until two cycles after the release.
-An assertion in the wrapper checks both idle cycles. The Liberty has no
-timing check on ``A_BIST_EN``, so the constraints add a data check against
-``A_BIST_CLK`` with a setup of 1.0 ns and a hold of 0.95 ns at every
-corner, above the worst setup and hold of ``A_BIST_MEN`` over the corners
-(0.97 and 0.91 ns at the slow one). ``A_BIST_EN`` and
+An assertion in the wrapper checks both idle cycles, and the testbench's
+memory models check the data sheet's rule at every change. The Liberty has
+no timing check on ``A_BIST_EN``, so static timing ends no path there. A
+data check against ``A_BIST_CLK`` was tried and dropped, because synthesis
+and static timing each took it against the launching edge and reported
+misses of 1.7 ns and 7.8 ns on a path of one flop and two gates (0.43 ns).
+The selection is launched by a flop of the wrapper's slice and is not
+sampled by an access until two edges later, which the assertions hold. ``A_BIST_EN`` and
 ``A_BIST_MEN`` are held low by ``scan_mode`` like ``A_MEN``. A core reset
 during a test can release the port in the cycle after an access, which the
 interface specification (8.5) allows for by leaving the contents undefined.
