@@ -10,6 +10,7 @@
     "rtl/ubr_host.sv",
     "rtl/ubr_input.sv",
     "rtl/ubr_mac.sv",
+    "rtl/ubr_mbist.sv",
     "rtl/ubr_mixer.sv",
     "rtl/ubr_nco.sv",
     "rtl/ubr_pass_sched.sv",

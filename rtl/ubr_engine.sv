@@ -29,7 +29,10 @@ module ubr_engine
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [SCAN_CHAINS-1:0] scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out,
+  input  logic                   mbist_start,
+  output logic                   mbist_done,
+  output logic                   mbist_fail
 );
 
   // ==========================================================================
@@ -190,6 +193,10 @@ module ubr_engine
   logic        fade_slot;
   logic [7:0]  last_step;
   logic [1:0]  rate_error;
+  logic        test_request;
+  logic        test_hold_writes;
+  logic [MBIST_STATUS_BITS-1:0] test_status;
+  logic [MBIST_RECORD_BITS-1:0] test_record;
   logic        swap;
   logic        accept;
   logic        accept_slot;
@@ -203,6 +210,8 @@ module ubr_engine
     .cmd_addr         (cmd_addr),
     .cmd_data         (cmd_data),
     .cmd_xrst         (cmd_xrst),
+    .test_hold_writes (test_hold_writes),
+    .test_request     (test_request),
     .ctrl_write       (ctrl_write),
     .tune_write       (tune_write),
     .frequency_write  (frequency_write),
@@ -222,6 +231,8 @@ module ubr_engine
     .fade_slot        (fade_slot),
     .last_step        (last_step),
     .rate_error       (rate_error),
+    .test_status      (test_status),
+    .test_record      (test_record),
     .core_status      (core_status)
   );
 
@@ -256,6 +267,26 @@ module ubr_engine
     .fade_active      (fade_active),
     .fade_slot        (fade_slot),
     .last_step        (last_step)
+  );
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  ubr_mbist u_mbist (
+    .clk              (core_clk),
+    .srst_n           (core_srst_n),
+    .scan_mode        (scan_mode),
+    .mbist_start      (mbist_start),
+    .test_request     (test_request),
+    .enabled          (enabled),
+    .drained          (drained),
+    .fade_active      (fade_active),
+    .test_hold_writes (test_hold_writes),
+    .test_status      (test_status),
+    .test_record      (test_record),
+    .mbist_done       (mbist_done),
+    .mbist_fail       (mbist_fail)
   );
 
   // ==========================================================================

@@ -22,6 +22,21 @@ package ubr_pkg;
   localparam int ST_STEP      = 5;
   localparam int ST_RATE_ERR  = 13;
   localparam int ST_EXEC_CNT  = 15;
-  localparam int STATUS_BITS  = 19;
+  localparam int ST_DROPPED   = 19;
+  localparam int ST_MBIST     = 20;
+  localparam int ST_MBIST_REC = 30;
+  localparam int STATUS_BITS  = 46;
+
+  // Memory test result fields, as MBIST_STATUS and MBIST_FAIL show them
+  localparam int MBIST_RUNNING     = 0;
+  localparam int MBIST_DONE        = 1;
+  localparam int MBIST_FAIL        = 2;
+  localparam int MBIST_REFUSED     = 3;
+  localparam int MBIST_MEMORIES    = 4;
+  localparam int MBIST_STATUS_BITS = 10;
+  localparam int MBIST_RECORD_BITS = 16;
+
+  // Memories under test, numbered as in the results
+  localparam int TEST_MEMORIES = 6;
 
 endpackage

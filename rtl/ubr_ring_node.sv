@@ -27,12 +27,21 @@ module ubr_ring_node (
 );
 
   // Register addresses
-  localparam logic [11:0] ADDR_CTRL      = 12'h000;
-  localparam logic [11:0] ADDR_STATUS    = 12'h001;
-  localparam logic [11:0] ADDR_ERROR     = 12'h002;
-  localparam logic [11:0] ADDR_ERR_CLEAR = 12'h003;
-  localparam logic [11:0] ADDR_TUNE_FREQ = 12'h004;
-  localparam logic [11:0] ADDR_TUNE_REQ  = 12'h005;
+  localparam logic [11:0] ADDR_CTRL         = 12'h000;
+  localparam logic [11:0] ADDR_STATUS       = 12'h001;
+  localparam logic [11:0] ADDR_ERROR        = 12'h002;
+  localparam logic [11:0] ADDR_ERR_CLEAR    = 12'h003;
+  localparam logic [11:0] ADDR_TUNE_FREQ    = 12'h004;
+  localparam logic [11:0] ADDR_TUNE_REQ     = 12'h005;
+  localparam logic [11:0] ADDR_MBIST_CTRL   = 12'h006;
+  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_MBIST_FAIL   = 12'h00D;
+
+  // Read selects
+  localparam logic [1:0] READ_STATUS       = 2'd0;
+  localparam logic [1:0] READ_ERROR        = 2'd1;
+  localparam logic [1:0] READ_MBIST_STATUS = 2'd2;
+  localparam logic [1:0] READ_MBIST_FAIL   = 2'd3;
 
   logic        word_valid;
   logic        word_sof;
@@ -48,7 +57,7 @@ module ubr_ring_node (
   logic        accepted;
   logic        busy_write;
   logic        error_clear;
-  logic        read_error;
+  logic [1:0]  read_select;
 
   logic        header;
   logic        address_word;
@@ -64,6 +73,7 @@ module ubr_ring_node (
 
   logic [3:0]  write_count;
   logic        view_reset;
+  logic        view_test;
   logic        view_busy;
   logic        view_fade;
   logic        view_enabled;
@@ -77,6 +87,8 @@ module ubr_ring_node (
   logic        refused;
   logic [15:0] status_word;
   logic [15:0] error_word;
+  logic [15:0] mbist_status_word;
+  logic [15:0] mbist_fail_word;
   logic [15:0] read_word;
   logic [15:0] forward_data;
 
@@ -118,16 +130,21 @@ module ubr_ring_node (
   assign address       = word_data[11:0];
   assign class_control = address == ADDR_CTRL || address == ADDR_ERR_CLEAR || address == ADDR_TUNE_FREQ;
   assign class_tuning  = address == ADDR_TUNE_REQ;
-  assign class_setup   = (address >= 12'h008 && address <= 12'h00B)
+  assign class_setup   = address == ADDR_MBIST_CTRL
+                      || (address >= 12'h008 && address <= 12'h00B)
                       || address[11:8] == 4'h1
                       || address[11:8] == 4'h2
                       || address[11:8] == 4'h6
                       || address[11:8] == 4'h7;
   assign class_shadow  = address[11:8] == 4'h4 || address[11:8] == 4'h5;
-  assign readable      = address == ADDR_STATUS || address == ADDR_ERROR;
+  assign readable      = address == ADDR_STATUS
+                      || address == ADDR_ERROR
+                      || address == ADDR_MBIST_STATUS
+                      || address == ADDR_MBIST_FAIL;
 
   // View of the core
   assign view_reset    = xrst_hold;
+  assign view_test     = status[ubr_pkg::ST_MBIST + ubr_pkg::MBIST_RUNNING];
   assign view_busy     = !status_fresh || write_count != status[ubr_pkg::ST_EXEC_CNT +: 4];
   assign view_fade     = status[ubr_pkg::ST_FADE];
   assign view_enabled  = status[ubr_pkg::ST_ENABLED];
@@ -140,7 +157,7 @@ module ubr_ring_node (
   // Acceptance
   always_comb begin
     write_ok = 1'b0;
-    if (!view_reset) begin
+    if (!view_reset && !view_test) begin
       if (class_control) begin
         write_ok = 1'b1;
       end else if (!view_busy && !view_fade) begin
@@ -165,15 +182,20 @@ module ubr_ring_node (
       accepted    <= 1'b0;
       busy_write  <= 1'b0;
       error_clear <= 1'b0;
-      read_error  <= 1'b0;
+      read_select <= READ_STATUS;
     end else if (header) begin
       take        <= word_data[7:0] == 8'd0;
       read        <= word_data[15];
     end else if (address_word) begin
       accepted    <= accept_now;
-      busy_write  <= address == ADDR_CTRL || address == ADDR_TUNE_REQ;
+      busy_write  <= address == ADDR_CTRL || address == ADDR_TUNE_REQ || address == ADDR_MBIST_CTRL;
       error_clear <= address == ADDR_ERR_CLEAR;
-      read_error  <= address == ADDR_ERROR;
+      case (address)
+        ADDR_ERROR:        read_select <= READ_ERROR;
+        ADDR_MBIST_STATUS: read_select <= READ_MBIST_STATUS;
+        ADDR_MBIST_FAIL:   read_select <= READ_MBIST_FAIL;
+        default:           read_select <= READ_STATUS;
+      endcase
     end
   end
 
@@ -226,7 +248,7 @@ module ubr_ring_node (
   // Read values
   assign status_word = {
     status[ubr_pkg::ST_STEP +: 8],
-    1'b0,
+    view_test,
     view_busy,
     status[ubr_pkg::ST_BANK],
     status[ubr_pkg::ST_FADE_SLOT],
@@ -239,11 +261,22 @@ module ubr_ring_node (
   assign error_word = {
     6'd0,
     status[ubr_pkg::ST_RATE_ERR +: 2],
-    7'd0,
+    6'd0,
+    status[ubr_pkg::ST_DROPPED],
     refused
   };
 
-  assign read_word = read_error ? error_word : status_word;
+  assign mbist_status_word = 16'(status[ubr_pkg::ST_MBIST +: ubr_pkg::MBIST_STATUS_BITS]);
+  assign mbist_fail_word   = status[ubr_pkg::ST_MBIST_REC +: ubr_pkg::MBIST_RECORD_BITS];
+
+  always_comb begin
+    case (read_select)
+      READ_ERROR:        read_word = error_word;
+      READ_MBIST_STATUS: read_word = mbist_status_word;
+      READ_MBIST_FAIL:   read_word = mbist_fail_word;
+      default:           read_word = status_word;
+    endcase
+  end
 
   // Forwarded word
   always_comb begin
