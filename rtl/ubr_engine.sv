@@ -94,6 +94,18 @@ module ubr_engine
   logic [7:0]  table_addr;
   logic [31:0] table_data;
 
+  logic        test_select;
+  logic        test_hold;
+  logic        test_read;
+  logic        test_write;
+  logic [7:0]  test_addr;
+  logic [1:0]  test_data;
+  logic [1:0]  test_mask;
+  logic        test_check;
+  logic [1:0]  test_expect;
+  logic [TEST_MEMORIES-1:0] test_fail;
+  logic [4:0]  test_fail_bit [TEST_MEMORIES];
+
   ubr_sram_256x32 u_nco_table (
     .clk        (core_clk),
     .srst_n     (core_srst_n),
@@ -103,7 +115,18 @@ module ubr_engine
     .write_en   (nco_write),
     .write_addr (table_addr),
     .write_data (table_data),
-    .read_data  (nco_data)
+    .read_data  (nco_data),
+    .test_select   (test_select),
+    .test_hold     (test_hold),
+    .test_read     (test_read),
+    .test_write    (test_write),
+    .test_addr     (test_addr),
+    .test_data     (test_data),
+    .test_mask     (test_mask),
+    .test_check    (test_check),
+    .test_expect   (test_expect),
+    .test_fail     (test_fail[0]),
+    .test_fail_bit (test_fail_bit[0])
   );
 
   ubr_sram_256x32 u_coef_b0_lo (
@@ -115,7 +138,18 @@ module ubr_engine
     .write_en   (coef_write_lo[0]),
     .write_addr (table_addr),
     .write_data (table_data),
-    .read_data  (coef_data_lo[0])
+    .read_data  (coef_data_lo[0]),
+    .test_select   (test_select),
+    .test_hold     (test_hold),
+    .test_read     (test_read),
+    .test_write    (test_write),
+    .test_addr     (test_addr),
+    .test_data     (test_data),
+    .test_mask     (test_mask),
+    .test_check    (test_check),
+    .test_expect   (test_expect),
+    .test_fail     (test_fail[1]),
+    .test_fail_bit (test_fail_bit[1])
   );
 
   ubr_sram_256x32 u_coef_b0_hi (
@@ -127,7 +161,18 @@ module ubr_engine
     .write_en   (coef_write_hi[0]),
     .write_addr (table_addr),
     .write_data (table_data),
-    .read_data  (coef_data_hi[0])
+    .read_data  (coef_data_hi[0]),
+    .test_select   (test_select),
+    .test_hold     (test_hold),
+    .test_read     (test_read),
+    .test_write    (test_write),
+    .test_addr     (test_addr),
+    .test_data     (test_data),
+    .test_mask     (test_mask),
+    .test_check    (test_check),
+    .test_expect   (test_expect),
+    .test_fail     (test_fail[2]),
+    .test_fail_bit (test_fail_bit[2])
   );
 
   ubr_sram_256x32 u_coef_b1_lo (
@@ -139,7 +184,18 @@ module ubr_engine
     .write_en   (coef_write_lo[1]),
     .write_addr (table_addr),
     .write_data (table_data),
-    .read_data  (coef_data_lo[1])
+    .read_data  (coef_data_lo[1]),
+    .test_select   (test_select),
+    .test_hold     (test_hold),
+    .test_read     (test_read),
+    .test_write    (test_write),
+    .test_addr     (test_addr),
+    .test_data     (test_data),
+    .test_mask     (test_mask),
+    .test_check    (test_check),
+    .test_expect   (test_expect),
+    .test_fail     (test_fail[3]),
+    .test_fail_bit (test_fail_bit[3])
   );
 
   ubr_sram_256x32 u_coef_b1_hi (
@@ -151,7 +207,18 @@ module ubr_engine
     .write_en   (coef_write_hi[1]),
     .write_addr (table_addr),
     .write_data (table_data),
-    .read_data  (coef_data_hi[1])
+    .read_data  (coef_data_hi[1]),
+    .test_select   (test_select),
+    .test_hold     (test_hold),
+    .test_read     (test_read),
+    .test_write    (test_write),
+    .test_addr     (test_addr),
+    .test_data     (test_data),
+    .test_mask     (test_mask),
+    .test_check    (test_check),
+    .test_expect   (test_expect),
+    .test_fail     (test_fail[4]),
+    .test_fail_bit (test_fail_bit[4])
   );
 
   ubr_sram_256x16 u_ramp (
@@ -163,7 +230,18 @@ module ubr_engine
     .write_en   (ramp_write),
     .write_addr (table_addr),
     .write_data (table_data[15:0]),
-    .read_data  (ramp_data)
+    .read_data  (ramp_data),
+    .test_select   (test_select),
+    .test_hold     (test_hold),
+    .test_read     (test_read),
+    .test_write    (test_write),
+    .test_addr     (test_addr),
+    .test_data     (test_data),
+    .test_mask     (test_mask),
+    .test_check    (test_check),
+    .test_expect   (test_expect),
+    .test_fail     (test_fail[5]),
+    .test_fail_bit (test_fail_bit[5])
   );
 
   // ==========================================================================
@@ -283,6 +361,17 @@ module ubr_engine
     .drained          (drained),
     .fade_active      (fade_active),
     .test_hold_writes (test_hold_writes),
+    .test_select      (test_select),
+    .test_hold        (test_hold),
+    .test_read        (test_read),
+    .test_write       (test_write),
+    .test_addr        (test_addr),
+    .test_data        (test_data),
+    .test_mask        (test_mask),
+    .test_check       (test_check),
+    .test_expect      (test_expect),
+    .test_fail        (test_fail),
+    .test_fail_bit    (test_fail_bit),
     .test_status      (test_status),
     .test_record      (test_record),
     .mbist_done       (mbist_done),
