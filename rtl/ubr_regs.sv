@@ -42,15 +42,15 @@ module ubr_regs
   output logic [STATUS_BITS-1:0] core_status
 );
 
-  localparam logic [11:0] ADDR_CTRL      = 12'h000;
-  localparam logic [11:0] ADDR_ERR_CLEAR = 12'h003;
-  localparam logic [11:0] ADDR_TUNE_FREQ = 12'h004;
-  localparam logic [11:0] ADDR_TUNE_REQ  = 12'h005;
+  localparam logic [11:0] ADDR_CTRL       = 12'h000;
+  localparam logic [11:0] ADDR_ERR_CLEAR  = 12'h003;
+  localparam logic [11:0] ADDR_TUNE_FREQ  = 12'h004;
+  localparam logic [11:0] ADDR_TUNE_REQ   = 12'h005;
   localparam logic [11:0] ADDR_MBIST_CTRL = 12'h006;
-  localparam logic [11:0] ADDR_FREQ0     = 12'h008;
-  localparam logic [11:0] ADDR_PROFILE0  = 12'h009;
-  localparam logic [11:0] ADDR_FREQ1     = 12'h00a;
-  localparam logic [11:0] ADDR_PROFILE1  = 12'h00b;
+  localparam logic [11:0] ADDR_FREQ0      = 12'h008;
+  localparam logic [11:0] ADDR_PROFILE0   = 12'h009;
+  localparam logic [11:0] ADDR_FREQ1      = 12'h00a;
+  localparam logic [11:0] ADDR_PROFILE1   = 12'h00b;
 
   localparam logic [3:0] PAGE_NCO       = 4'h1;
   localparam logic [3:0] PAGE_RAMP      = 4'h2;
@@ -167,15 +167,15 @@ module ubr_regs
     if (!srst_n) begin
       core_status <= '0;
     end else begin
-      core_status[ST_ENABLED]       <= enabled;
-      core_status[ST_DRAINED]       <= drained;
-      core_status[ST_FADE]          <= fade_active;
-      core_status[ST_FADE_SLOT]     <= fade_slot;
-      core_status[ST_BANK]          <= bank;
-      core_status[ST_STEP +: 8]     <= last_step;
-      core_status[ST_RATE_ERR +: 2] <= rate_error;
-      core_status[ST_EXEC_CNT +: 4] <= executed;
-      core_status[ST_DROPPED]       <= dropped;
+      core_status[ST_ENABLED]                        <= enabled;
+      core_status[ST_DRAINED]                        <= drained;
+      core_status[ST_FADE]                           <= fade_active;
+      core_status[ST_FADE_SLOT]                      <= fade_slot;
+      core_status[ST_BANK]                           <= bank;
+      core_status[ST_STEP +: 8]                      <= last_step;
+      core_status[ST_RATE_ERR +: 2]                  <= rate_error;
+      core_status[ST_EXEC_CNT +: 4]                  <= executed;
+      core_status[ST_DROPPED]                        <= dropped;
       core_status[ST_MBIST +: MBIST_STATUS_BITS]     <= test_status;
       core_status[ST_MBIST_REC +: MBIST_RECORD_BITS] <= test_record;
     end
