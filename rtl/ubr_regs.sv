@@ -46,7 +46,7 @@ module ubr_regs
   localparam logic [11:0] ADDR_ERR_CLEAR  = 12'h003;
   localparam logic [11:0] ADDR_TUNE_FREQ  = 12'h004;
   localparam logic [11:0] ADDR_TUNE_REQ   = 12'h005;
-  localparam logic [11:0] ADDR_MBIST_CTRL = 12'h006;
+  localparam logic [11:0] ADDR_MBIST_CTRL = 12'h00E;
   localparam logic [11:0] ADDR_FREQ0      = 12'h008;
   localparam logic [11:0] ADDR_PROFILE0   = 12'h009;
   localparam logic [11:0] ADDR_FREQ1      = 12'h00a;

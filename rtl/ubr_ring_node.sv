@@ -33,7 +33,7 @@ module ubr_ring_node (
   localparam logic [11:0] ADDR_ERR_CLEAR    = 12'h003;
   localparam logic [11:0] ADDR_TUNE_FREQ    = 12'h004;
   localparam logic [11:0] ADDR_TUNE_REQ     = 12'h005;
-  localparam logic [11:0] ADDR_MBIST_CTRL   = 12'h006;
+  localparam logic [11:0] ADDR_MBIST_CTRL   = 12'h00E;
   localparam logic [11:0] ADDR_MBIST_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_MBIST_FAIL   = 12'h00D;
 
