@@ -245,20 +245,47 @@ With ``scan_mode`` high the reset synchronizers are bypassed and every
 memory enable is held low. The interface specification (7) gives what the
 block does in test mode.
 
-5.3 SRAM test
--------------
+5.3 Memory test
+---------------
 
-The six SRAMs are the kit's macros with a built-in test port
-(``A_BIST_*``). The block ties that port off, holds every memory enable low
-in test mode, and has no memory test controller. No production test path
-reaches the macros' contents or their test pins. Only functional patterns
-can reach them: tables loaded over the register ring and read back through
-the data path at the stacker output, which tests the cells that the
-patterns touch but gives no march test or diagnosis. This is an open test
-gap (open item 5). Closing it would take a change of the frozen RTL: either
-a memory test controller in the block that drives each macro's test port
-under a test-mode select, or the test port brought to block pins with a
-multiplexer, and a new layout with the extra pins.
+The block tests its six SRAMs through their own test ports (interface
+specification, 8). A test runs March C- on a solid and a checkerboard
+background and then checks every write-mask bit, 7,936 accesses to each
+memory at the core clock, and takes at most 7,957 core cycles, 59.83 us at
+133 MHz. The memory contents are lost.
+
+In production the tester starts the test with the ``mbist_start`` pin and
+reads the ``mbist_done`` and ``mbist_fail`` pins, which need no ring
+access. The procedure is given in the table below, with S the first rising
+``core_clk`` edge at which the block samples ``mbist_start`` high.
+
+.. table:: Production memory test
+
+   ====  ===================================================================
+   step  action
+   ====  ===================================================================
+   1     ``scan_mode`` and ``scan_en`` low, ``core_clk`` at 7.52 ns, both
+         resets asserted and released (section 6)
+   2     ``mbist_start`` high
+   3     ``mbist_done`` low at S + 3
+   4     ``mbist_done`` high and ``mbist_fail`` low at S + 7,960 or later
+   5     ``mbist_start`` low before the next test
+   ====  ===================================================================
+
+The four engines of the chip can be tested at once from one start signal.
+For diagnosis, ``MBIST_STATUS`` (0x00C) gives the failing memories and
+``MBIST_FAIL`` (0x00D) the memory, address and bit of the first failing
+read. In the field the host starts a test with ``MBIST_CTRL`` (0x00E) while
+the engine is disabled and drained, and reloads every table before it
+enables the engine again (interface specification, 8.6).
+
+The test detects stuck-at, transition, address decoder and coupling faults
+between words, and write-mask faults (interface specification, 8.7). It
+does not detect retention faults, since it has no pause, nor faults on the
+memories' functional inputs, which it bypasses and which scan holds off. A
+functional pattern covers those: tables loaded over the ring, and traffic
+with fades both ways compared with the reference model at the ``stk_*``
+pins.
 
 6 Resets and port budgets
 =========================

@@ -89,13 +89,14 @@ set dont_use_cells {
 }
 
 # Clock tree. Leaf drivers are buf_4 or larger, so clock pins stay near
-# 0.22 ns at the slow corner; a leaf cluster leaves one place free for a
-# macro clock pin.
-set macro_clock_pin   A_CLK
+# 0.22 ns at the slow corner. A leaf cluster leaves two places free, for
+# the functional and the test port clock pins of a macro, which share one
+# leaf net so that the macro's port selection never moves its clock.
+set macro_clock_pins  {A_CLK A_BIST_CLK}
 set cts_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer   sg13g2_buf_16
 set leaf_drivers      {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size  7
+set cts_cluster_size  6
 set cts_max_skew      0.30
 set cts_max_sink_slew 0.25
 set max_insertion     2.7

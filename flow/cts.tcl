@@ -14,19 +14,31 @@ set block [ord::get_db_block]
 
 # The tree builder gives macro clock pins a short branch of their own, about
 # 1 ns ahead of the registers. They are taken off the clock before the tree
-# is built and hung on register leaf nets afterwards.
+# is built, and both clock pins of each macro are hung on one register leaf
+# net afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm $macro_clock_pin]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-    flow_error "macro [$inst getName] has no clock on $macro_clock_pin"
-    continue
+  set pins {}
+  set port {}
+  foreach name $macro_clock_pins {
+    set pin [$inst findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      flow_error "macro [$inst getName] has no clock on $name"
+      continue
+    }
+    if {$port ne {} && [[$pin getNet] getName] ne $port} {
+      flow_error "macro [$inst getName] has its clock pins on two nets"
+    }
+    set port [[$pin getNet] getName]
+    lappend pins $pin
   }
-  lappend macro_clocks [list $pin [[$pin getNet] getName]]
-  $pin disconnect
+  lappend macro_clocks [list $pins $port]
+  foreach pin $pins {
+    $pin disconnect
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -99,7 +111,7 @@ proc leaf_nets {port} {
         }
       }
     }
-    if {$registers == $loads && $loads < $::max_fanout && [driver_of $net] ne {} && [ungated $net $port]} {
+    if {$registers == $loads && $loads + [llength $::macro_clock_pins] <= $::max_fanout && [driver_of $net] ne {} && [ungated $net $port]} {
       lappend found $net
     }
   }
@@ -120,7 +132,8 @@ proc late_arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
-proc chosen_leaf {iterm nets mean} {
+proc chosen_leaf {iterms nets mean} {
+  set iterm [lindex $iterms 0]
   lassign [centre_of $iterm] x y
   set ranked {}
   foreach net $nets {
@@ -131,10 +144,17 @@ proc chosen_leaf {iterm nets mean} {
   set best_offset {}
   foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::macro_leaf_tries - 1}]] {
     set net [lindex $entry 1]
-    $iterm connect $net
+    foreach pin $iterms {
+      $pin connect $net
+    }
     estimate_parasitics -placement
-    set offset [expr {abs([late_arrival $iterm] - $mean)}]
-    $iterm disconnect
+    set offset 0.0
+    foreach pin $iterms {
+      set offset [expr {max($offset, abs([late_arrival $pin] - $mean))}]
+    }
+    foreach pin $iterms {
+      $pin disconnect
+    }
     if {$best_offset eq {} || $offset < $best_offset} {
       set best $net
       set best_offset $offset
@@ -151,22 +171,28 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arriva
 
 set hookup [open $report_dir/cts_macro_clocks.txt w]
 puts $hookup [format "register mean arrival %.3f ns, slow corner" $register_mean]
-puts $hookup [format "%-28s %-32s %11s %10s %6s" macro "leaf net" driver_um arrival_ns loads]
+puts $hookup [format "%-40s %-32s %11s %10s %6s" "macro clock pin" "leaf net" driver_um arrival_ns loads]
 foreach entry $macro_clocks {
-  lassign $entry iterm port
+  lassign $entry iterms port
+  set iterm [lindex $iterms 0]
   set candidates [leaf_nets $port]
   if {![llength $candidates]} {
     flow_error "no ungated leaf net of $port has room for [[$iterm getInst] getName]"
     continue
   }
-  set net [chosen_leaf $iterm $candidates $register_mean]
-  $iterm connect $net
+  set net [chosen_leaf $iterms $candidates $register_mean]
+  foreach pin $iterms {
+    $pin connect $net
+  }
   estimate_parasitics -placement
   lassign [centre_of $iterm] x y
   lassign [centre_of [driver_of $net]] driver_x driver_y
   set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double([$block getDefUnits])}]
-  puts $hookup [format "%-28s %-32s %11.1f %10.3f %6d" [[$iterm getInst] getName] [$net getName] \
-    $distance [late_arrival $iterm] [expr {[llength [$net getITerms]] - 1}]]
+  foreach pin $iterms {
+    puts $hookup [format "%-40s %-32s %11.1f %10.3f %6d" \
+      "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$net getName] \
+      $distance [late_arrival $pin] [expr {[llength [$net getITerms]] - 1}]]
+  }
 }
 close $hookup
 puts [exec cat $report_dir/cts_macro_clocks.txt]

@@ -396,9 +396,25 @@ proc report_corner_slack {file} {
 
 # Early and late arrival of the rising edge at every edge-triggered sink of
 # a clock, macros included: {pin {early late}} for one corner.
+# The test port clock pins of the macros have checks but no output arc, so
+# they are not register clock pins. Every macro clock pin is taken by name,
+# and a pin that the clock does not reach shows no arrival of it.
 proc clock_sink_arrivals {clock corner} {
-  set found [dict create]
+  set pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![is_macro_pin [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name $::macro_clock_pins {
+        lappend pins [get_pins [string map {\\ ""} [$inst getName]]/$name]
+      }
+    }
+  }
+  set found [dict create]
+  foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene $corner -digits 5 $pin]
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       dict set found [get_full_name $pin] [list $early $late]

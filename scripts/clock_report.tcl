@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
   }
 }
 # Each macro clocks its functional port on A_CLK and its test port on
-# A_BIST_CLK, and both pins are sinks of the tree.
+# A_BIST_CLK. The test port clock has checks but no output arc, so it is
+# not a register clock pin, and every macro clock pin is taken by name.
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set expected_macros [expr {[dict size $macro_names] * [llength $macro_clock_pins]}]
 
@@ -45,14 +46,26 @@ set registers {}
 set macros {}
 foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
+  if {[dict exists $macro_names [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]]} {
+    continue
+  }
   with_output_to_variable text [list report_arrival -digits 5 $pin]
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     fail "no rising arrival of $clock could be read at $name"
   }
-  if {[dict exists $macro_names [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]]} {
-    lappend macros [string map {\\ ""} $name] $late
-  } else {
-    lappend registers $name $late
+  lappend registers $name $late
+}
+foreach macro [dict keys $macro_names] {
+  foreach pin $macro_clock_pins {
+    set found [get_pins -quiet $macro/$pin]
+    if {![llength $found]} {
+      fail "$macro has no pin $pin"
+    }
+    with_output_to_variable text [list report_arrival -digits 5 $found]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      fail "$clock does not reach $macro/$pin"
+    }
+    lappend macros $macro/$pin $late
   }
 }
 
@@ -61,13 +74,6 @@ if {[llength $registers] == 0} {
 }
 if {[llength $macros] / 2 != $expected_macros} {
   fail "$clock reaches [expr {[llength $macros] / 2}] macro clock pins, the layout's [dict size $macro_names] macros have $expected_macros"
-}
-foreach macro [dict keys $macro_names] {
-  foreach pin $macro_clock_pins {
-    if {![dict exists $macros "$macro/$pin"]} {
-      fail "$clock does not reach $macro/$pin"
-    }
-  }
 }
 
 # ----------------------------------------------------------------------------
