@@ -87,9 +87,19 @@ foreach inst [$start_block getInsts] {
 set core [$start_block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set util [expr {($cell_area + $macro_area) / $core_area}]
-result [expr {abs($util - $spec_util) <= $spec_util_slack}] utilization \
-  [format "%.2f %% of the core (cells %.0f um2, macros %.0f um2, target %.0f %%)" \
-    [expr {100 * $util}] $cell_area $macro_area [expr {100 * $spec_util}]]
+# The outline was sized for the target at RTL freeze and is kept after it,
+# so later changes may fill the frozen core up to the flow's ceiling.
+set util_ceiling [expr {$spec_util + $spec_util_slack}]
+if {[info exists frozen_core] && [llength $frozen_core] == 4} {
+  lassign $frozen_core fx0 fy0 fx1 fy1
+  set frozen_area [expr {($fx1 - $fx0) * ($fy1 - $fy0)}]
+  result [expr {abs($core_area - $frozen_area) < 1.0}] frozen_core \
+    [format "core %.0f um2, frozen core %.0f um2" $core_area $frozen_area]
+  set util_ceiling $frozen_max_util
+}
+result [expr {$util >= $spec_util - $spec_util_slack && $util <= $util_ceiling}] utilization \
+  [format "%.2f %% of the core (cells %.0f um2, macros %.0f um2, target %.0f %% at freeze, at most %.0f %%)" \
+    [expr {100 * $util}] $cell_area $macro_area [expr {100 * $spec_util}] [expr {100 * $util_ceiling}]]
 result [expr {$target_util == $spec_util}] utilization_setting "flow aims at [expr {100 * $target_util}] %"
 
 # ----------------------------------------------------------------------------
