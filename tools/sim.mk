@@ -15,12 +15,11 @@ BENCH_PERIOD   := 7.52
 BENCH_SEED     ?= 1
 BENCH_DIR       = $(BUILD)/bench
 
-# Kit models of the SRAM macros and of the clock-gate cell
+# The project's SRAM models, which carry the planted memory faults, and the
+# kit's model of the clock-gate cell
 KIT_SRAM_V     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELL_V     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-BENCH_MODELS   = $(KIT_SRAM_V)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                 $(KIT_SRAM_V)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-                 $(KIT_SRAM_V)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+BENCH_MODELS   = tb/ubr_sram_models.sv \
                  $(KIT_CELL_V)/sg13g2_udp.v $(KIT_CELL_V)/sg13g2_stdcell.v
 BENCH_FILES    = $(RTL_FILES) $(BENCH_MODELS) $(BENCH_SOURCES)
 BENCH_DEFINES  = FUNCTIONAL $(BENCH_EXTRA_DEFINES)
