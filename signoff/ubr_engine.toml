@@ -34,9 +34,11 @@ sdc  = ["constraints/ubr_engine.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/ubr_sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/ubr_sram_models.sv"]
 
 # -----------------------------------------------------------------------------
 # Fanout and crossing bound
