@@ -10,22 +10,25 @@ package ubr_model_pkg;
   // Register map
   // ==========================================================================
 
-  localparam int unsigned ADDR_CTRL      = 'h000;
-  localparam int unsigned ADDR_STATUS    = 'h001;
-  localparam int unsigned ADDR_ERROR     = 'h002;
-  localparam int unsigned ADDR_ERR_CLEAR = 'h003;
-  localparam int unsigned ADDR_TUNE_FREQ = 'h004;
-  localparam int unsigned ADDR_TUNE_REQ  = 'h005;
-  localparam int unsigned ADDR_FREQ0     = 'h008;
-  localparam int unsigned ADDR_PROFILE0  = 'h009;
-  localparam int unsigned ADDR_FREQ1     = 'h00A;
-  localparam int unsigned ADDR_PROFILE1  = 'h00B;
-  localparam int unsigned ADDR_NCO       = 'h100;
-  localparam int unsigned ADDR_RAMP      = 'h200;
-  localparam int unsigned ADDR_SHADOW_LO = 'h400;
-  localparam int unsigned ADDR_SHADOW_HI = 'h500;
-  localparam int unsigned ADDR_ACTIVE_LO = 'h600;
-  localparam int unsigned ADDR_ACTIVE_HI = 'h700;
+  localparam int unsigned ADDR_CTRL         = 'h000;
+  localparam int unsigned ADDR_STATUS       = 'h001;
+  localparam int unsigned ADDR_ERROR        = 'h002;
+  localparam int unsigned ADDR_ERR_CLEAR    = 'h003;
+  localparam int unsigned ADDR_TUNE_FREQ    = 'h004;
+  localparam int unsigned ADDR_TUNE_REQ     = 'h005;
+  localparam int unsigned ADDR_MBIST_CTRL   = 'h006;
+  localparam int unsigned ADDR_FREQ0        = 'h008;
+  localparam int unsigned ADDR_PROFILE0     = 'h009;
+  localparam int unsigned ADDR_FREQ1        = 'h00A;
+  localparam int unsigned ADDR_PROFILE1     = 'h00B;
+  localparam int unsigned ADDR_MBIST_STATUS = 'h00C;
+  localparam int unsigned ADDR_MBIST_FAIL   = 'h00D;
+  localparam int unsigned ADDR_NCO          = 'h100;
+  localparam int unsigned ADDR_RAMP         = 'h200;
+  localparam int unsigned ADDR_SHADOW_LO    = 'h400;
+  localparam int unsigned ADDR_SHADOW_HI    = 'h500;
+  localparam int unsigned ADDR_ACTIVE_LO    = 'h600;
+  localparam int unsigned ADDR_ACTIVE_HI    = 'h700;
 
   typedef enum int {
     CLASS_NONE,
@@ -42,6 +45,10 @@ package ubr_model_pkg;
   localparam int VIEW_ENABLED  = 3;
   localparam int VIEW_BUSY     = 4;
 
+  // View test refuses every write and accepts the same reads as view reset,
+  // so the two share a bit
+  localparam int VIEW_TEST     = VIEW_RESET;
+
   typedef enum int {
     OUTCOME_ACCEPT,
     OUTCOME_REFUSE,
@@ -53,6 +60,7 @@ package ubr_model_pkg;
       ADDR_CTRL, ADDR_ERR_CLEAR, ADDR_TUNE_FREQ:             return CLASS_CONTROL;
       ADDR_TUNE_REQ:                                         return CLASS_TUNING;
       ADDR_FREQ0, ADDR_PROFILE0, ADDR_FREQ1, ADDR_PROFILE1:  return CLASS_SETUP;
+      ADDR_MBIST_CTRL:                                       return CLASS_SETUP;
       default: ;
     endcase
     case (addr >> 8)
@@ -77,7 +85,7 @@ package ubr_model_pkg;
     bit any_accept;
     bit any_refuse;
     if (read)
-      return (addr == ADDR_STATUS || addr == ADDR_ERROR) ? OUTCOME_ACCEPT : OUTCOME_REFUSE;
+      return addr inside {ADDR_STATUS, ADDR_ERROR, ADDR_MBIST_STATUS, ADDR_MBIST_FAIL} ? OUTCOME_ACCEPT : OUTCOME_REFUSE;
     any_accept = 0;
     any_refuse = 0;
     for (int view = 0; view < 5; view++) begin

@@ -34,6 +34,9 @@ module ubr_scan_tb;
   logic                scan_mode;
   logic [CHAINS-1:0]   scan_in;
   logic [CHAINS-1:0]   scan_out;
+  logic                mbist_start;
+  logic                mbist_done;
+  logic                mbist_fail;
 
   ubr_engine dut (.*);
 
@@ -110,6 +113,7 @@ module ubr_scan_tb;
     scan_mode     = 1'b1;
     scan_en       = 1'b1;
     core_rst_n    = 1'b1;
+    mbist_start   = 1'b0;
     ring_rst_n    = 1'b1;
     scan_in       = '0;
     chan_valid    = 1'b0;

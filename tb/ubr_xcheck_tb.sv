@@ -53,6 +53,9 @@ module ubr_xcheck_tb;
   logic                scan_mode;
   logic [CHAINS-1:0]   scan_in;
   logic [CHAINS-1:0]   scan_out;
+  logic                mbist_start;
+  logic                mbist_done;
+  logic                mbist_fail;
 
   ubr_engine dut (.*);
 
@@ -87,6 +90,9 @@ module ubr_xcheck_tb;
   always @(negedge core_clk) begin
     if (core_armed) begin
       core_samples++;
+      if ($isunknown({mbist_done, mbist_fail}) || {mbist_done, mbist_fail} != 2'b00) begin
+        finding($sformatf("mbist_done %b mbist_fail %b with no memory test started", mbist_done, mbist_fail));
+      end
       if ($isunknown({stk_valid, stk_slot, stk_i, stk_q})) begin
         finding($sformatf("stk_valid %b stk_slot %b stk_i %b stk_q %b", stk_valid, stk_slot, stk_i, stk_q));
       end else if (stk_valid) begin
@@ -280,6 +286,7 @@ module ubr_xcheck_tb;
     scan_mode     = 1'b0;
     scan_en       = 1'b0;
     scan_in       = '0;
+    mbist_start   = 1'b0;
     core_rst_n    = 1'b1;
     ring_rst_n    = 1'b1;
     chan_valid    = 1'b0;
