@@ -57,7 +57,8 @@
       "+test=enable_window +core_phase_ns=0.33",
       "+test=disable_fade +core_phase_ns=6.91",
       "+test=saturation +core_phase_ns=2.84",
-      "+test=test_mode +core_phase_ns=5.62"
+      "+test=test_mode +core_phase_ns=5.62",
+      "+test=memory_test +core_phase_ns=1.73 +mbist_faults=1:0:sa1:0:31,4-39,40:2:sa1:37:20,40:4:sa1:37:3,41:1:mask:0:9,41:3:sa1:200:30,42:5:sa1:255:15"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,6 +9,7 @@ module ubr_tb;
   import ubr_pkg::*;
   import ubr_model_pkg::*;
   import ubr_profiles_pkg::*;
+  import ubr_sram_fault_pkg::*;
 
   // ==========================================================================
   // Run settings
@@ -64,6 +65,9 @@ module ubr_tb;
   logic                   scan_en        = 1'b0;
   logic                   scan_mode      = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   mbist_start    = 1'b0;
+  logic                   mbist_done;
+  logic                   mbist_fail;
 
   ubr_engine dut (
     .core_clk       (core_clk),
@@ -87,7 +91,10 @@ module ubr_tb;
     .scan_en        (scan_en),
     .scan_mode      (scan_mode),
     .scan_in        ({SCAN_CHAINS{1'b0}}),
-    .scan_out       (scan_out)
+    .scan_out       (scan_out),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail)
   );
 
   initial begin
@@ -117,6 +124,38 @@ module ubr_tb;
     repeat (2) @(posedge core_clk);
     #0.1;
     $asserton;
+  end
+
+  // Memory model checks. The data-sheet check is armed once a core reset
+  // has passed with test mode off, because a core reset during a memory
+  // test may release the test port next to an access.
+  bit memory_reset_seen  = 0;
+  int memory_quiet_edges = 0;
+
+  always @(negedge core_rst_n) begin
+    memory_quiet_edges = 0;
+    checks_armed       = 1'b0;
+    if (scan_mode === 1'b0)
+      memory_reset_seen = 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (scan_mode !== 1'b0) begin
+      memory_reset_seen  = 0;
+      memory_quiet_edges = 0;
+    end else if (core_rst_n !== 1'b1) begin
+      memory_reset_seen  = 1;
+      memory_quiet_edges = 0;
+    end else if (memory_quiet_edges < 8) begin
+      memory_quiet_edges++;
+    end
+    checks_armed = memory_reset_seen && memory_quiet_edges >= 8;
+  end
+
+  always @(scan_mode) begin
+    scan_hold = scan_mode === 1'b1;
+    if (scan_mode !== 1'b0)
+      checks_armed = 1'b0;
   end
 
   initial begin
@@ -363,6 +402,9 @@ module ubr_tb;
   bit       err0       = 0;
   bit       err0_known = 1;
   bit       refused_since_clear = 0;
+
+  // Sticky dropped-write bit, which only a memory test sets
+  bit       err_dropped = 0;
 
   function automatic bit [4:0] view_of(ubr_model m);
     if (m.fade_requested)
@@ -621,6 +663,7 @@ module ubr_tb;
     bit [4:0]    next_views;
     bit [31:0]   read_expect;
     bit [31:0]   read_mask;
+    bit [31:0]   read_value;
     int          force_outcome;
     bit          decided;
     bit          accepted;
@@ -629,6 +672,7 @@ module ubr_tb;
     bit          done;
     bit          sent;
     bit          probe;
+    bit          dropped;
     ring_frame   follow;
     outcome_e    expected;
 
@@ -644,6 +688,7 @@ module ubr_tb;
       next_views    = 0;
       read_expect   = 0;
       read_mask     = 0;
+      read_value    = 0;
       force_outcome = -1;
       decided       = 0;
       accepted      = 0;
@@ -652,6 +697,7 @@ module ubr_tb;
       done          = 0;
       sent          = 0;
       probe         = 0;
+      dropped       = 0;
       follow        = null;
       expected      = OUTCOME_EITHER;
     endfunction
@@ -867,7 +913,7 @@ module ubr_tb;
             refused_since_clear = 1;
           end
           if (frame_owner.accepted && !frame_owner.read) begin
-            if (frame_owner.addr == ADDR_CTRL || frame_owner.addr == ADDR_TUNE_REQ)
+            if (frame_owner.addr inside {ADDR_CTRL, ADDR_TUNE_REQ, ADDR_MBIST_CTRL})
               view_set = (5'b1 << VIEW_BUSY) | frame_owner.next_views;
             if (frame_owner.addr == ADDR_ERR_CLEAR && frame_owner.data[0]) begin
               err0_known          = 0;
@@ -880,9 +926,11 @@ module ubr_tb;
         if (frame_index == 2) begin
           exp_data = frame_owner.read_expect[31:16];
           care     = frame_owner.read_mask[31:16];
+          frame_owner.read_value[31:16] = seen_data;
         end else begin
           exp_data = frame_owner.read_expect[15:0];
           care     = frame_owner.read_mask[15:0];
+          frame_owner.read_value[15:0] = seen_data;
           if (frame_owner.probe && xr_phase == 0 && ring_out_valid === 1'b1)
             narrow_views(seen_data, frame_owner);
         end
@@ -912,7 +960,7 @@ module ubr_tb;
     longint  first;
     longint  last;
     realtime registered;
-    if (f.read || !f.accepted || f.no_exec || f.abandoned)
+    if (f.read || !f.accepted || f.no_exec || f.abandoned || f.dropped)
       return;
     registered = time_hist[RING_FORWARD - 1];
     if (last_reset_assert > registered - 3.0 * RING_PERIOD && last_reset_assert <= registered) begin
@@ -1068,6 +1116,7 @@ module ubr_tb;
       mask &= ~(value ^ cands[n].rate_bits());
     value[0] = err0;
     mask[0]  = err0_known;
+    value[1] = err_dropped;
     read_reg(ADDR_ERROR, value, mask);
   endtask
 
@@ -1265,6 +1314,7 @@ module ubr_tb;
     clear_of_core_edge();
     core_rst_n = 1'b0;
     note_reset_assert();
+    err_dropped = 0;
     core_resets.push_back(cyc + 3 - LATENCY);
     post_views = 5'b1 << VIEW_DISABLED;
     #(width);
@@ -1481,7 +1531,7 @@ module ubr_tb;
     // Refused in every state, and tuning while disabled
     write(ADDR_TUNE_REQ, 32'h0000_0101);
     write(ADDR_STATUS, 32'h1);
-    write(12'h006, 32'h1);
+    write(12'h007, 32'h1);
     write(12'h300, 32'h1);
     write(12'h800, 32'h1);
     write(12'hFFF, 32'h1);
@@ -2455,6 +2505,34 @@ module ubr_tb;
     check_error();
   endtask
 
+  // Lowers scan_mode and resets both domains as at power-up
+  task automatic leave_test_mode();
+    clear_of_core_edge();
+    scan_mode        = 1'b0;
+    values_undefined = 0;
+    @(posedge ring_clk);
+    #6.0;
+    clear_of_core_edge();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    err0        = 0;
+    err0_known  = 1;
+    err_dropped = 0;
+    core_resets.push_back(cyc + 3 - LATENCY);
+    post_views = 5'b1 << VIEW_DISABLED;
+    note_reset_assert();
+    repeat (6) @(posedge ring_clk);
+    #7.0;
+    ring_rst_n = 1'b1;
+    post_release_words();
+    repeat (2) @(posedge ring_clk);
+    #13.0;
+    clear_of_core_edge();
+    core_rst_n = 1'b1;
+    settle(24);
+  endtask
+
   // Capture in test mode: the direct resets, the crossing release, the ring
   // node, table writes that are lost, and the return to functional use
   task automatic run_test_mode();
@@ -2522,29 +2600,7 @@ module ubr_tb;
     settle();
 
     // Leave test mode, then reset both domains as at power-up
-    clear_of_core_edge();
-    scan_mode        = 1'b0;
-    values_undefined = 0;
-    @(posedge ring_clk);
-    #6.0;
-    clear_of_core_edge();
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    ring_resets++;
-    err0       = 0;
-    err0_known = 1;
-    core_resets.push_back(cyc + 3 - LATENCY);
-    post_views = 5'b1 << VIEW_DISABLED;
-    note_reset_assert();
-    repeat (6) @(posedge ring_clk);
-    #7.0;
-    ring_rst_n = 1'b1;
-    post_release_words();
-    repeat (2) @(posedge ring_clk);
-    #13.0;
-    clear_of_core_edge();
-    core_rst_n = 1'b1;
-    settle(24);
+    leave_test_mode();
     check_status();
     check_error();
     if (view_set != (5'b1 << VIEW_DISABLED))
@@ -2558,6 +2614,559 @@ module ubr_tb;
     start_traffic(4);
     wait_samples(0, 40);
     drain_outputs();
+    settle();
+    check_status();
+    check_error();
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Memory test
+  // ==========================================================================
+
+  localparam int MBIST_DONE_FIRST = 7941;
+  localparam int MBIST_DONE_LAST  = 7957;
+
+  typedef struct {
+    bit       fail;
+    int       memory;
+    int       address;
+    int       bit_index;
+    bit [5:0] flags;
+  } mbist_record_t;
+
+  // Words of the test elements; A is 0x55555555
+  typedef enum int {
+    WORD_D,
+    WORD_NOT_D,
+    WORD_ZERO,
+    WORD_ONES,
+    WORD_A,
+    WORD_NOT_A
+  } march_word_e;
+
+  typedef struct {
+    bit          write;
+    march_word_e value;
+    march_word_e mask;
+  } march_op_t;
+
+  typedef struct {
+    int        phase;
+    bit        down;
+    int        count;
+    march_op_t ops [2];
+  } march_element_t;
+
+  march_element_t march [$];
+  fault_t         fault_plan [$];
+  sram_array      reference_memory [6];
+  bit             reference_known = 0;
+  int             sessions_taken  = 0;
+
+  function automatic march_op_t march_op(bit write, march_word_e value, march_word_e mask = WORD_ONES);
+    march_op_t op;
+    op.write = write;
+    op.value = value;
+    op.mask  = mask;
+    return op;
+  endfunction
+
+  function automatic void add_element(int phase, bit down, march_op_t first, march_op_t second, int count);
+    march_element_t element;
+    element.phase  = phase;
+    element.down   = down;
+    element.count  = count;
+    element.ops[0] = first;
+    element.ops[1] = second;
+    march.push_back(element);
+  endfunction
+
+  // March C- on the solid and the checkerboard background, then the mask phase
+  function automatic void build_march();
+    march_op_t none;
+    none = march_op(0, WORD_ZERO);
+    march.delete();
+    for (int phase = 1; phase <= 2; phase++) begin
+      add_element(phase, 0, march_op(1, WORD_D), none, 1);
+      add_element(phase, 0, march_op(0, WORD_D), march_op(1, WORD_NOT_D), 2);
+      add_element(phase, 0, march_op(0, WORD_NOT_D), march_op(1, WORD_D), 2);
+      add_element(phase, 1, march_op(0, WORD_D), march_op(1, WORD_NOT_D), 2);
+      add_element(phase, 1, march_op(0, WORD_NOT_D), march_op(1, WORD_D), 2);
+      add_element(phase, 0, march_op(0, WORD_D), none, 1);
+    end
+    add_element(3, 0, march_op(1, WORD_ZERO), none, 1);
+    add_element(3, 0, march_op(1, WORD_ONES, WORD_A), march_op(0, WORD_A), 2);
+    add_element(3, 0, march_op(1, WORD_ZERO, WORD_NOT_A), march_op(0, WORD_A), 2);
+    add_element(3, 0, march_op(1, WORD_ONES, WORD_NOT_A), march_op(0, WORD_ONES), 2);
+    add_element(3, 0, march_op(1, WORD_ZERO, WORD_A), march_op(0, WORD_NOT_A), 2);
+    add_element(3, 0, march_op(1, WORD_ONES, WORD_NOT_A), march_op(0, WORD_NOT_A), 2);
+  endfunction
+
+  function automatic logic [31:0] march_word(march_word_e code, int phase, int address);
+    logic [31:0] background;
+    background = phase == 1 ? 32'h0000_0000 : (address % 2 ? 32'hAAAA_AAAA : 32'h5555_5555);
+    case (code)
+      WORD_D:     return background;
+      WORD_NOT_D: return ~background;
+      WORD_ZERO:  return 32'h0000_0000;
+      WORD_ONES:  return 32'hFFFF_FFFF;
+      WORD_A:     return 32'h5555_5555;
+      default:    return 32'hAAAA_AAAA;
+    endcase
+  endfunction
+
+  // Runs one session on six abstract memories with the plan's faults and
+  // records the first failing read and the memories that failed
+  function automatic mbist_record_t run_march(int session, sram_array memories [6]);
+    mbist_record_t result;
+    logic [31:0]   word;
+    logic [31:0]   diff;
+    int            address;
+    int            accesses;
+    result   = '{0, 0, 0, 0, 6'b0};
+    accesses = 0;
+    for (int m = 0; m < 6; m++) begin
+      memories[m].fault_on = 0;
+      foreach (fault_plan[n]) begin
+        if (fault_plan[n].session == session && fault_plan[n].memory == m) begin
+          memories[m].fault    = fault_plan[n];
+          memories[m].fault_on = 1;
+        end
+      end
+    end
+    foreach (march[e]) begin
+      for (int step = 0; step < 256; step++) begin
+        address = march[e].down ? 255 - step : step;
+        for (int k = 0; k < march[e].count; k++) begin
+          accesses++;
+          word = march_word(march[e].ops[k].value, march[e].phase, address);
+          for (int m = 0; m < 6; m++) begin
+            if (march[e].ops[k].write) begin
+              memories[m].write(address, word, march_word(march[e].ops[k].mask, march[e].phase, address));
+            end else begin
+              diff = (memories[m].read(address) ^ word) & memories[m].word_mask();
+              if (diff != 0) begin
+                result.flags[m] = 1;
+                if (!result.fail) begin
+                  result.fail    = 1;
+                  result.memory  = m;
+                  result.address = address;
+                  for (int b = 31; b >= 0; b--)
+                    if (diff[b])
+                      result.bit_index = b;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+    for (int m = 0; m < 6; m++)
+      memories[m].fault_on = 0;
+    if (accesses != 7936)
+      fail($sformatf("bench: the test sequence has %0d accesses", accesses));
+    return result;
+  endfunction
+
+  function automatic bit same_record(mbist_record_t a, mbist_record_t b);
+    return a.fail == b.fail && a.flags == b.flags &&
+           (!a.fail || (a.memory == b.memory && a.address == b.address && a.bit_index == b.bit_index));
+  endfunction
+
+  function automatic string record_text(mbist_record_t r);
+    if (!r.fail)
+      return "pass";
+    return $sformatf("fail, memory %0d address %0d bit %0d, memories %b", r.memory, r.address, r.bit_index, r.flags);
+  endfunction
+
+  // Expected record of the next session. Where the contents before it are
+  // not known, it is computed from all zeros and from all ones, and the
+  // plan must not let the two differ.
+  function automatic mbist_record_t reference_session(int session);
+    mbist_record_t result;
+    mbist_record_t other;
+    sram_array     ones [6];
+    int            bits;
+    if (march.size() == 0) begin
+      build_march();
+      for (int m = 0; m < 6; m++) begin
+        bits = memory_width(m);
+        reference_memory[m] = new(bits);
+      end
+    end
+    if (!reference_known) begin
+      for (int m = 0; m < 6; m++) begin
+        reference_memory[m].fill(32'h0000_0000);
+        ones[m] = reference_memory[m].copy();
+        ones[m].fill(32'hFFFF_FFFF);
+      end
+      other = run_march(session, ones);
+    end
+    result = run_march(session, reference_memory);
+    if (!reference_known && !same_record(result, other))
+      fail($sformatf("bench: session %0d depends on the memory contents before it (%s or %s)",
+                     session, record_text(result), record_text(other)));
+    reference_known = 1;
+    return result;
+  endfunction
+
+  function automatic int unsigned mbist_status_word(mbist_record_t r, bit running, bit done, bit refused);
+    return {22'd0, r.flags, refused, done && r.fail, done, running};
+  endfunction
+
+  function automatic int unsigned mbist_fail_word(mbist_record_t r);
+    if (!r.fail)
+      return 0;
+    return {16'd0, 3'(r.memory), 8'(r.address), 5'(r.bit_index)};
+  endfunction
+
+  task automatic check_mbist(mbist_record_t expected, bit running, bit done, bit refused);
+    read_reg(ADDR_MBIST_STATUS, mbist_status_word(expected, running, done, refused), 32'hFFFF_FFFF);
+    read_reg(ADDR_MBIST_FAIL, mbist_fail_word(expected), 32'hFFFF_FFFF);
+  endtask
+
+  task automatic read_word(int unsigned addr, output bit [31:0] value);
+    ring_frame f;
+    f = make_frame(1, 8'd0, addr, next_random());
+    post_frame(f);
+    wait_frame(f);
+    value = f.read_value;
+  endtask
+
+  // STATUS while a test runs: disabled, drained and test, busy aside
+  task automatic check_status_in_test();
+    read_reg(ADDR_STATUS, 32'h0000_0085 | (int'(cands[0].bank) << 5), 32'hFFFF_FFBF);
+  endtask
+
+  // Polls STATUS until the node's view is test
+  task automatic wait_view_test();
+    bit [31:0] value;
+    int        polls;
+    polls = 0;
+    do begin
+      repeat (2) @(negedge ring_clk);
+      read_word(ADDR_STATUS, value);
+      polls++;
+    end while (!(value[7] && !value[6]) && polls < 40);
+    if (!(value[7] && !value[6]))
+      fail($sformatf("STATUS %h: the test never showed with busy low", value));
+    view_set = 5'b1 << VIEW_TEST;
+  endtask
+
+  // Every write class and a tuning request, refused in view test
+  task automatic writes_in_test();
+    write(ADDR_NCO + 8'h21, 32'h0BAD_0BAD);
+    write(ADDR_FREQ1, 32'h0BAD_0BAD);
+    write(ADDR_SHADOW_HI + 8'h05, 32'h0BAD_0BAD);
+    write(ADDR_ERR_CLEAR, 32'h0000_0303);
+    write(ADDR_TUNE_REQ, 32'h0000_0201);
+    write(ADDR_MBIST_CTRL, 32'h0000_0001);
+    write(ADDR_CTRL, 32'h0000_0001);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Pins
+  // --------------------------------------------------------------------------
+
+  longint mbist_edge      = 0;
+  longint mbist_done_edge = 0;
+  bit     mbist_watching  = 0;
+
+  // Raises mbist_start for the next rising edge, which is S
+  task automatic pin_request();
+    @(negedge core_clk);
+    if (mbist_start !== 1'b0)
+      fail("bench: mbist_start is already high");
+    mbist_start = 1'b1;
+    mbist_edge  = cyc + 1;
+  endtask
+
+  task automatic pin_release();
+    @(negedge core_clk);
+    mbist_start = 1'b0;
+  endtask
+
+  // Both pins low from S + 3, then mbist_done high within its window with
+  // mbist_fail as expected
+  task automatic watch_pins(bit expect_fail);
+    longint start;
+    start           = mbist_edge;
+    mbist_watching  = 1;
+    mbist_done_edge = 0;
+    while (cyc < start + 3)
+      @(negedge core_clk);
+    while (mbist_done !== 1'b1 && cyc <= start + MBIST_DONE_LAST) begin
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail($sformatf("mbist_done %b mbist_fail %b at S + %0d, expected both low", mbist_done, mbist_fail, cyc - start));
+      @(negedge core_clk);
+    end
+    if (mbist_done !== 1'b1) begin
+      fail($sformatf("mbist_done still low at S + %0d", cyc - start));
+    end else begin
+      mbist_done_edge = cyc;
+      if (cyc - start < MBIST_DONE_FIRST)
+        fail($sformatf("mbist_done rose at S + %0d, before S + %0d", cyc - start, MBIST_DONE_FIRST));
+      if (mbist_fail !== expect_fail)
+        fail($sformatf("mbist_fail %b with mbist_done, expected %b", mbist_fail, expect_fail));
+    end
+    mbist_watching = 0;
+  endtask
+
+  // Pins low for a number of cycles from S + 3, for a request that is refused or stopped
+  task automatic pins_stay_low(int cycles);
+    while (cyc < mbist_edge + 3)
+      @(negedge core_clk);
+    repeat (cycles) begin
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail($sformatf("mbist_done %b mbist_fail %b at S + %0d, expected both low", mbist_done, mbist_fail, cyc - mbist_edge));
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic pins_stay(bit fail_value, int cycles);
+    repeat (cycles) begin
+      if (mbist_done !== 1'b1 || mbist_fail !== fail_value)
+        fail($sformatf("mbist_done %b mbist_fail %b after the test, expected 1 and %b", mbist_done, mbist_fail, fail_value));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // A whole test started by the pin, checked at the pins and over the ring.
+  // With another_request the pin falls and rises again during the test.
+  task automatic pin_session(bit another_request = 0, output mbist_record_t expected);
+    sessions_taken++;
+    expected = reference_session(sessions_taken);
+    pin_request();
+    if (another_request) begin
+      mbist_watching = 1;
+      fork
+        watch_pins(expected.fail);
+      join_none
+      wait_cycles(300);
+      pin_release();
+      wait_cycles(20);
+      @(negedge core_clk);
+      mbist_start = 1'b1;
+      wait (mbist_watching == 0);
+    end else begin
+      watch_pins(expected.fail);
+    end
+    pin_release();
+    settle();
+    check_mbist(expected, 0, 1, another_request);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run
+  // --------------------------------------------------------------------------
+
+  task automatic run_memory_test();
+    string         plan;
+    mbist_record_t expected;
+    mbist_record_t cleared;
+    fault_t        planted;
+    ring_frame     first;
+    ring_frame     second;
+    bit            accepted;
+    bit [31:0]     value;
+    int            polls;
+
+    plan = "";
+    void'($value$plusargs("mbist_faults=%s", plan));
+    if (!parse_plan(plan, fault_plan))
+      fail($sformatf("malformed fault plan %s", plan));
+    $display("MBIST %0d planted faults", fault_plan.size());
+    cleared = '{0, 0, 0, 0, 6'b0};
+    power_up();
+    check_mbist(cleared, 0, 0, 0);
+
+    // Core reset during a test: an early failure is recorded, then the
+    // test stops and its results clear
+    sessions_taken++;
+    expected = reference_session(sessions_taken);
+    pin_request();
+    pins_stay_low(1200);
+    pin_release();
+    check_mbist(expected, 1, 0, 0);
+    @(posedge ring_clk);
+    #4.0;
+    core_reset_pulse(30.0);
+    reference_known = 0;
+    settle(24);
+    check_mbist(cleared, 0, 0, 0);
+    pins_stay_low(20);
+
+    // scan_mode raised in capture during a test: the test stops, then both
+    // resets as after any test mode
+    sessions_taken++;
+    reference_known = 0;
+    pin_request();
+    pin_release();
+    wait_cycles(1500);
+    clear_of_core_edge();
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    settle();
+    read_reg(ADDR_MBIST_STATUS, 32'h0, 32'h0000_0003);
+    read_reg(ADDR_STATUS, 32'h0, 32'h0000_0080);
+    pins_stay_low(40);
+    leave_test_mode();
+    check_mbist(cleared, 0, 0, 0);
+    check_status();
+    check_error();
+    configure(32'h0123_4567, 1, 32'hF765_4321, 0);
+    settle();
+
+    // Production start. Two writes meet it before the node's view shows
+    // the test: the first has its address word registered at the first ring
+    // edge after S, so it is accepted and dropped; the second may be either.
+    sessions_taken++;
+    expected = reference_session(sessions_taken);
+    @(posedge ring_clk);
+    first = make_frame(0, 0, ADDR_FREQ0, 32'h0BAD_F00D);
+    first.force_outcome = OUTCOME_ACCEPT;
+    first.dropped       = 1;
+    second = make_frame(0, 0, ADDR_CTRL, 1);
+    second.force_outcome = OUTCOME_EITHER;
+    second.dropped       = 1;
+    second.next_views    = 5'b1 << VIEW_TEST;
+    post_frame(first);
+    post_frame(second);
+    @(posedge ring_clk);
+    pin_request();
+    mbist_watching = 1;
+    fork
+      watch_pins(expected.fail);
+    join_none
+    wait_frame(second);
+    err_dropped = 1;
+    $display("MBIST the write behind the one that slipped in was %s", second.accepted ? "accepted" : "refused");
+    wait_view_test();
+    check_status_in_test();
+    check_mbist(expected, 1, 0, 0);
+    writes_in_test();
+    // The start pin stays high through the end of the test and after it
+    wait (mbist_watching == 0);
+    pins_stay(expected.fail, 64);
+    settle();
+    check_mbist(expected, 0, 1, 0);
+    check_error();
+    pin_release();
+    pins_stay(expected.fail, 16);
+    write(ADDR_ERR_CLEAR, 32'h0000_0003);
+    err_dropped = 0;
+    settle();
+    check_error();
+    check_status();
+
+    // Each fault class in each memory; the first test also meets another
+    // request while it runs
+    for (int index = 0; index < 36; index++) begin
+      pin_session(index == 0, expected);
+      planted = matrix_fault(sessions_taken, index);
+      $display("MBIST session %0d: %s", sessions_taken, record_text(expected));
+      if (!expected.fail || expected.memory != planted.memory)
+        fail($sformatf("bench: the planted fault of session %0d is not found first", sessions_taken));
+    end
+
+    // Two memories failing at one read, then a later failure in a lower memory
+    for (int n = 0; n < 2; n++) begin
+      pin_session(0, expected);
+      $display("MBIST session %0d: %s", sessions_taken, record_text(expected));
+    end
+
+    // Ring reset during a test: the test runs on and reads show it again
+    sessions_taken++;
+    expected = reference_session(sessions_taken);
+    pin_request();
+    mbist_watching = 1;
+    fork
+      watch_pins(expected.fail);
+    join_none
+    pin_release();
+    settle(4);
+    wait_view_test();
+    wait_cycles(1000);
+    @(posedge ring_clk);
+    #5.0;
+    ring_reset_pulse(6.0 * RING_PERIOD);
+    settle(24);
+    view_set = 5'b1 << VIEW_TEST;
+    check_mbist(expected, 1, 0, 0);
+    check_status_in_test();
+    wait (mbist_watching == 0);
+    settle();
+    check_mbist(expected, 0, 1, 0);
+    check_error();
+
+    // Tables, traffic, then a start by pin while enabled: refused, and the
+    // last results clear
+    load_nco_quarter();
+    load_ramp(0);
+    load_profile_sets(8);
+    reference_known = 0;
+    settle();
+    enable();
+    settle();
+    tone_amp  = '{900.0, 1100.0};
+    noise_amp = '{30, 30};
+    start_traffic(4);
+    wait_samples(0, 30);
+    pin_request();
+    pins_stay_low(24);
+    pin_release();
+    settle();
+    check_mbist(cleared, 0, 0, 1);
+
+    // A start over the ring while enabled is refused by the node
+    write(ADDR_MBIST_CTRL, 32'h0000_0001);
+    settle();
+    check_error();
+    write(ADDR_ERR_CLEAR, 32'h0000_0001);
+    wait_samples(0, 20);
+
+    // Field use: disable, drained, start over the ring, busy low, results
+    disable_engine();
+    stop_traffic();
+    settle();
+    check_status();
+    sessions_taken++;
+    expected = reference_session(sessions_taken);
+    write_reg(ADDR_MBIST_CTRL, 32'h0000_0001, -1, 5'b1 << VIEW_TEST, accepted);
+    if (!accepted)
+      fail("MBIST_CTRL start refused while drained");
+    wait_view_test();
+    check_status_in_test();
+    writes_in_test();
+    polls = 0;
+    do begin
+      repeat (48) @(negedge ring_clk);
+      read_word(ADDR_MBIST_STATUS, value);
+      polls++;
+    end while (!value[1] && !value[3] && polls < 60);
+    $display("MBIST ring start ended after %0d polls, MBIST_STATUS %h", polls, value[15:0]);
+    settle();
+    check_mbist(expected, 0, 1, 0);
+    check_error();
+    write(ADDR_ERR_CLEAR, 32'h0000_0001);
+    settle();
+    check_error();
+
+    // Every table again, then traffic bit-exact through a fade and its swap
+    load_nco_quarter();
+    load_ramp(0);
+    load_profile_sets(8);
+    settle();
+    enable();
+    settle();
+    start_traffic(4);
+    wait_samples(0, 24);
+    tune(0, 2, 32'h0765_4321, accepted);
+    if (!accepted)
+      fail("retune after the memory test refused");
+    wait_fade_end(0);
+    wait_samples(0, 24);
     settle();
     check_status();
     check_error();
@@ -2638,14 +3247,22 @@ module ubr_tb;
 
   initial begin
     #1.0;
-    if (!(test_name inside {"workload", "bringup", "retune_offsets", "frame_race", "resets", "rate", "power", "enable_window", "disable_fade", "saturation", "test_mode"})) begin
+    if (test_name == "memory_test")
+      run_memory_test();
+  end
+
+  initial begin
+    #1.0;
+    if (!(test_name inside {"workload", "bringup", "retune_offsets", "frame_race", "resets", "rate", "power", "enable_window", "disable_fade", "saturation", "test_mode", "memory_test"})) begin
       fail($sformatf("unknown test %s", test_name));
       report_pass_or_fail();
     end
   end
 
+  // The memory test run holds about forty tests of 60 us each
   initial begin
-    #3_000_000.0;
+    #1.0;
+    #(test_name == "memory_test" ? 3_600_000.0 : 3_000_000.0);
     fail("watchdog: run did not finish");
     report_pass_or_fail();
   end
