@@ -2821,17 +2821,23 @@ module ubr_tb;
     return {16'd0, 3'(r.memory), 8'(r.address), 5'(r.bit_index)};
   endfunction
 
-  task automatic check_mbist(mbist_record_t expected, bit running, bit done, bit refused);
-    read_reg(ADDR_MBIST_STATUS, mbist_status_word(expected, running, done, refused), 32'hFFFF_FFFF);
-    read_reg(ADDR_MBIST_FAIL, mbist_fail_word(expected), 32'hFFFF_FFFF);
-  endtask
-
   task automatic read_word(int unsigned addr, output bit [31:0] value);
     ring_frame f;
     f = make_frame(1, 8'd0, addr, next_random());
     post_frame(f);
     wait_frame(f);
     value = f.read_value;
+  endtask
+
+  task automatic check_mbist(mbist_record_t expected, bit running, bit done, bit refused);
+    bit [31:0] status;
+    bit [31:0] record;
+    read_word(ADDR_MBIST_STATUS, status);
+    read_word(ADDR_MBIST_FAIL, record);
+    if (status != mbist_status_word(expected, running, done, refused) || record != mbist_fail_word(expected))
+      fail($sformatf("session %0d: MBIST_STATUS %h MBIST_FAIL %h, expected %h and %h (%s)", sessions_taken,
+                     status, record, mbist_status_word(expected, running, done, refused), mbist_fail_word(expected),
+                     record_text(expected)));
   endtask
 
   // STATUS while a test runs: disabled, drained and test, busy aside
