@@ -16,7 +16,7 @@ package ubr_model_pkg;
   localparam int unsigned ADDR_ERR_CLEAR    = 'h003;
   localparam int unsigned ADDR_TUNE_FREQ    = 'h004;
   localparam int unsigned ADDR_TUNE_REQ     = 'h005;
-  localparam int unsigned ADDR_MBIST_CTRL   = 'h006;
+  localparam int unsigned ADDR_MBIST_CTRL   = 'h00E;
   localparam int unsigned ADDR_FREQ0        = 'h008;
   localparam int unsigned ADDR_PROFILE0     = 'h009;
   localparam int unsigned ADDR_FREQ1        = 'h00A;

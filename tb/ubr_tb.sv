@@ -1531,7 +1531,7 @@ module ubr_tb;
     // Refused in every state, and tuning while disabled
     write(ADDR_TUNE_REQ, 32'h0000_0101);
     write(ADDR_STATUS, 32'h1);
-    write(12'h007, 32'h1);
+    write(12'h006, 32'h1);
     write(12'h300, 32'h1);
     write(12'h800, 32'h1);
     write(12'hFFF, 32'h1);
