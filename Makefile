@@ -395,12 +395,6 @@ CELL_LEFS   := $(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 
-# The slow corner's derates, read from the grade script: $(1) is -late or
-# -early, $(2) -cell_delay or -net_delay.
-GRADE_DERATE = $(shell printf '%s\n' 'set SIGNOFF_ROLE slow' 'proc set_timing_derate {args} {puts $$args}' \
-  'proc set_max_transition {args} {}' 'proc current_design {} {}' 'proc all_clocks {} {}' \
-  'source grade/derate.tcl' | tclsh | awk '$$1 == "$(1)" && $$2 == "$(2)" {print $$3}')
-
 views: $(VIEWS)/SHA256SUMS
 
 # The committed views are renewed from the last build.
@@ -454,39 +448,17 @@ $(VIEWS)/$(DESIGN).scan: $(FLOW)/9_final.v scripts/scan_trace.tcl | $(VIEW_RUN)
 # Timing models, one session a corner
 # ----------------------------------------------------------------------------
 
+# The writer folds the grade's derates into the port checks and the minimum
+# period only. The session notes the derates and the inputs whose bound
+# ignores clock latency, and the post-processing derates the arcs and clock
+# tree paths and raises those inputs' checks.
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
                           scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
 	$(if $(value layout_view),,$(error no layout command is defined))
 	FINAL_DB=$(FINAL_DB) VIEW_CORNER=$* SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_LIB=$(VIEW_RUN)/$*.lib \
-	  $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$*.log)
-	$(PYTHON) scripts/liberty_view.py header $* $(VIEW_RUN)/$*.lib $@
-
-# The model writer drops set_timing_derate, so the slow model is written
-# twice, from Liberty and parasitics scaled by the late and by the early
-# derate, and its minimum arcs and setup checks come from the early one.
-$(VIEW_RUN)/derated.done: $(SLOW_LIBS) $(VIEWS)/$(DESIGN)_slow.spef grade/derate.tcl scripts/liberty_view.py | $(VIEW_RUN)
-	rm -rf $(VIEW_RUN)/early $(VIEW_RUN)/late
-	mkdir -p $(VIEW_RUN)/early $(VIEW_RUN)/late
-	for lib in $(SLOW_LIBS); do \
-	  $(PYTHON) scripts/liberty_view.py scale $(call GRADE_DERATE,-early,-cell_delay) $$lib $(VIEW_RUN)/early/$$(basename $$lib) && \
-	  $(PYTHON) scripts/liberty_view.py scale $(call GRADE_DERATE,-late,-cell_delay) $$lib $(VIEW_RUN)/late/$$(basename $$lib) || exit 1; \
-	done
-	$(PYTHON) scripts/liberty_view.py resistance $(call GRADE_DERATE,-early,-net_delay) \
-	  $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_RUN)/early/slow.spef
-	$(PYTHON) scripts/liberty_view.py resistance $(call GRADE_DERATE,-late,-net_delay) \
-	  $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_RUN)/late/slow.spef
-	touch $@
-
-$(VIEWS)/$(DESIGN)_slow.lib: $(FINAL_DB) $(VIEW_RUN)/derated.done scripts/view_timing.tcl \
-                             scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
-	$(if $(value layout_view),,$(error no layout command is defined))
-	for side in early late; do \
-	  FINAL_DB=$(FINAL_DB) VIEW_CORNER=slow LIBERTY_DIR=$(VIEW_RUN)/$$side SPEF=$(VIEW_RUN)/$$side/slow.spef \
-	    VIEW_LIB=$(VIEW_RUN)/slow_$$side.lib $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/slow_$$side.log) \
-	    || exit 1; \
-	done
-	$(PYTHON) scripts/liberty_view.py merge $(VIEW_RUN)/slow_early.lib $(VIEW_RUN)/slow_late.lib $(VIEW_RUN)/slow.lib
-	$(PYTHON) scripts/liberty_view.py header "slow aged" $(VIEW_RUN)/slow.lib $@
+	  VIEW_NOTES=$(VIEW_RUN)/$*.notes $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$*.log)
+	$(PYTHON) scripts/liberty_view.py $(if $(filter slow,$*),"slow aged",$*) $(VIEW_RUN)/$*.notes \
+	  $(VIEW_RUN)/$*.lib $@
 
 # A model that took another corner's figures shows here: every
 # clock-to-output arc must fall from slow to typical to fast.

@@ -1,56 +1,48 @@
 # ============================================================================
-# liberty_view.py : derates, merge and header of the timing models
+# liberty_view.py : derates, reset checks and header of timing models
 # ============================================================================
 
 import re
 import sys
 
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+TABLE = re.compile(r"(\w+)\((\w+)\)\s*\{\s*values\((.*?)\);\s*\}", re.S)
 
 
-def scale(factor, source, target):
-    """Copy of a Liberty file whose cell_rise and cell_fall values are scaled."""
-    in_delay = False
-    in_values = False
-    depth = 0
-    scaled = 0
-    with open(source) as handle, open(target, "w") as out:
+def stop(text):
+    print(f"LIBERTY VIEW FAIL: {text}")
+    sys.exit(1)
+
+
+def numbers(text):
+    return [float(item) for item in NUMBER.findall(text)]
+
+
+def number_text(value):
+    text = f"{value:.5f}".rstrip("0").rstrip(".")
+    return "0" if text == "-0" else text
+
+
+def read_notes(path):
+    """Derates and latency-free inputs noted by the model's session."""
+    derates = {}
+    free = set()
+    with open(path) as handle:
         for line in handle:
-            if not in_delay and re.match(r"\s*(cell_rise|cell_fall)\s*\(", line):
-                in_delay = True
-                depth = 0
-            if in_delay:
-                if re.match(r"\s*values\s*\(", line):
-                    in_values = True
-                if in_values:
-                    line = re.sub(r'"[^"]*"', lambda quoted: NUMBER.sub(
-                        lambda match: f"{float(match.group()) * factor:.6g}", quoted.group()), line)
-                    scaled += 1
-                    if ");" in line:
-                        in_values = False
-                depth += line.count("{") - line.count("}")
-                if depth <= 0 and "}" in line:
-                    in_delay = False
-            out.write(line)
-    if scaled == 0:
-        print(f"LIBERTY VIEW FAIL: no delay table in {source}")
-        sys.exit(1)
-
-
-# Groups that the early session gives: minimum arcs (marked by an sdf_cond),
-# the minimum clock tree path, and setup and recovery constraints, whose
-# data path then takes the early derate. Hold and removal come from the late
-# session, whose clock path takes the late derate. Both err by the
-# difference of the derates on the path from the input to its register, on
-# the optimistic side.
-def early_group(lines):
-    text = "".join(lines)
-    kind = re.search(r"timing_type\s*:\s*(\w+)", text)
-    kind = kind.group(1) if kind else ""
-    if kind in ("rising_edge", "falling_edge"):
-        return "sdf_cond" in text
-    return kind in ("min_clock_tree_path", "setup_rising", "setup_falling",
-                    "recovery_rising", "recovery_falling")
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "derate" and len(fields) == 4:
+                derates[(fields[1], fields[2])] = float(fields[3])
+            elif fields[0] == "latency_free" and len(fields) == 2:
+                free.add(fields[1])
+            else:
+                stop(f"unparsed line in {path}: {line.strip()}")
+    for side in ("early", "late"):
+        for kind in ("cell_delay", "net_delay"):
+            if (side, kind) not in derates:
+                stop(f"{path} gives no {side} {kind} derate")
+    return derates, free
 
 
 def group_end(lines, start):
@@ -59,12 +51,23 @@ def group_end(lines, start):
         depth += lines[index].count("{") - lines[index].count("}")
         if depth == 0:
             return index
-    return len(lines) - 1
+    stop(f"group from line {start + 1} is not closed")
+
+
+def templates(lines):
+    """{name: first index} of the table templates."""
+    found = {}
+    for index, line in enumerate(lines):
+        match = re.match(r"\s*lu_table_template\s*\((\w+)\)", line)
+        if match:
+            block = "".join(lines[index:group_end(lines, index) + 1])
+            first = re.search(r"index_1\s*\(\s*\"([^\"]*)\"", block)
+            found[match.group(1)] = numbers(first.group(1)) if first else []
+    return found
 
 
 def timing_groups(lines):
-    """{(pin, related pin, type, sdf_cond, ordinal): (first, last)} of a model."""
-    groups = {}
+    """(pin, first line, last line, text) of every timing group."""
     pin = None
     index = 0
     while index < len(lines):
@@ -73,106 +76,129 @@ def timing_groups(lines):
             pin = match.group(1)
         if re.match(r"\s*timing\s*\(\s*\)\s*\{", lines[index]):
             end = group_end(lines, index)
-            text = "".join(lines[index:end + 1])
-            related = re.search(r'related_pin\s*:\s*"?([^";]+)"?', text)
-            kind = re.search(r"timing_type\s*:\s*(\w+)", text)
-            key = (pin, related.group(1) if related else "", kind.group(1) if kind else "", "sdf_cond" in text)
-            ordinal = sum(1 for other in groups if other[:4] == key)
-            groups[key + (ordinal,)] = (index, end)
+            yield pin, index, end, "".join(lines[index:end + 1])
             index = end + 1
             continue
         index += 1
-    return groups
 
 
-def merge(early_path, late_path, target):
-    with open(early_path) as handle:
-        early = handle.readlines()
-    with open(late_path) as handle:
-        late = handle.readlines()
+def attribute(text, name):
+    match = re.search(rf"\b{name}\s*:\s*\"?([^\";]+)\"?\s*;", text)
+    return match.group(1).strip() if match else ""
 
-    # The early model's table templates come along under their own names.
-    templates = []
-    index = 0
-    while index < len(early):
-        if re.match(r"\s*lu_table_template\s*\(", early[index]):
-            end = group_end(early, index)
-            block = "".join(early[index:end + 1])
-            templates.append(re.sub(r"lu_table_template\s*\((\w+)\)", r"lu_table_template(\1_early)", block))
-            index = end + 1
-            continue
-        index += 1
-    if not templates:
-        print(f"LIBERTY VIEW FAIL: {early_path} has no table template")
-        sys.exit(1)
 
-    early_groups = timing_groups(early)
-    late_groups = timing_groups(late)
-    if set(early_groups) != set(late_groups):
-        missing = sorted(set(late_groups) ^ set(early_groups), key=str)[:3]
-        print(f"LIBERTY VIEW FAIL: the two models have other timing groups, first {missing}")
-        sys.exit(1)
+def interpolate(axis, table, value):
+    if len(axis) != len(table) or not axis:
+        stop("a clock tree table does not match its template")
+    if value <= axis[0]:
+        return table[0]
+    for index in range(1, len(axis)):
+        if value <= axis[index]:
+            share = (value - axis[index - 1]) / (axis[index] - axis[index - 1])
+            return table[index - 1] + share * (table[index] - table[index - 1])
+    return table[-1]
+
+
+def rewrite(text, change):
+    """Each table's values passed through change(kind, template, rows)."""
+    def replace(match):
+        kind, template, body = match.groups()
+        rows = [numbers(row) for row in re.findall(r'"([^"]*)"', body)]
+        rows = change(kind, template, rows)
+        if rows is None:
+            return match.group(0)
+        body = ",\\\n ".join('"' + ",".join(number_text(value) for value in row) + '"' for row in rows)
+        return f"{kind}({template}) {{\n values({body});\n        }}"
+    return TABLE.sub(replace, text)
+
+
+def finish(corner, notes, source, target):
+    derates, free = read_notes(notes)
+    with open(source) as handle:
+        lines = handle.readlines()
+    axes = templates(lines)
+
+    # Net delays take their own derate in timing, so the arcs take the
+    # larger late and the smaller early factor of cells and nets, which is
+    # never optimistic.
+    late = max(derates[("late", "cell_delay")], derates[("late", "net_delay")])
+    early = min(derates[("early", "cell_delay")], derates[("early", "net_delay")])
+
+    groups = list(timing_groups(lines))
+    trees = {}
     replaced = {}
-    for key, (first, last) in late_groups.items():
-        if early_group(late[first:last + 1]):
-            start, end = early_groups[key]
-            block = "".join(early[start:end + 1])
-            replaced[first] = (last, re.sub(r"\((template_\w+)\)", r"(\1_early)", block))
+    counts = {"arcs": 0, "trees": 0, "resets": 0}
+    for pin, first, last, text in groups:
+        kind = attribute(text, "timing_type")
+        if kind in ("rising_edge", "falling_edge", "combinational", "") or kind.endswith("clock_tree_path"):
+            factor = early if ("sdf_cond" in text or kind == "min_clock_tree_path") else late
+            text = rewrite(text, lambda table, template, rows: [[value * factor for value in row] for row in rows]
+                           if table in ("cell_rise", "cell_fall") else None)
+            counts["trees" if kind.endswith("clock_tree_path") else "arcs"] += 1
+            if kind == "max_clock_tree_path":
+                for table, template, body in TABLE.findall(text):
+                    trees[(pin, table)] = (axes.get(template, []), numbers(body))
+            replaced[first] = (last, text)
+        elif kind not in ("setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising",
+                          "recovery_falling", "removal_rising", "removal_falling", "min_pulse_width",
+                          "minimum_period"):
+            stop(f"timing group of type '{kind}' at pin {pin} has no rule")
+
+    # The writer credits the capture clock's latency to every input check,
+    # which a bound that ignores latency does not. Each setup or recovery
+    # check of such an input is raised by the clock's latest tree path at
+    # the same clock slew, which covers the latency of every register.
+    for pin, first, last, text in groups:
+        kind = attribute(text, "timing_type")
+        if pin not in free or not kind.startswith(("setup", "recovery")):
+            continue
+        clock = attribute(text, "related_pin")
+
+        def raise_check(table, template, rows, clock=clock):
+            if not table.endswith("_constraint"):
+                return None
+            tree = trees.get((clock, "cell_rise" if table.startswith("rise") else "cell_fall"))
+            if tree is None:
+                stop(f"clock {clock} has no latest tree path for the check of {pin}")
+            slews = axes.get(template, [])
+            if len(slews) != len(rows):
+                stop(f"the check of {pin} on {clock} does not match its template {template}")
+            return [[value + interpolate(*tree, slew) for value in row] for slew, row in zip(slews, rows)]
+
+        replaced[first] = (last, rewrite(text, raise_check))
+        counts["resets"] += 1
+
+    if counts["arcs"] == 0 or counts["trees"] == 0:
+        stop(f"{source} holds {counts['arcs']} output arcs and {counts['trees']} clock tree paths")
+    missing = free - {pin for pin, first, last, text in groups}
+    if missing:
+        stop(f"no check of {', '.join(sorted(missing))} in {source}")
 
     output = []
     index = 0
-    placed = False
-    while index < len(late):
-        if not placed and re.match(r"\s*(type|cell)\s*\(", late[index]):
-            output.extend(templates)
-            placed = True
+    while index < len(lines):
         if index in replaced:
-            last, block = replaced[index]
-            output.append(block)
+            last, text = replaced[index]
+            output.append(text)
             index = last + 1
             continue
-        output.append(late[index])
+        output.append(lines[index])
         index += 1
-    with open(target, "w") as out:
-        out.writelines(output)
-    print(f"LIBERTY VIEW PASS: {len(replaced)} timing groups from the early model, {target}")
-
-
-def scale_resistance(factor, source, target):
-    """Copy of a SPEF file whose resistance unit is scaled, which scales every
-    wire delay by the same factor."""
-    done = False
-    with open(source) as handle, open(target, "w") as out:
-        for line in handle:
-            match = re.match(r"\*R_UNIT\s+(\S+)\s+(\S+)", line)
-            if match and not done:
-                line = f"*R_UNIT {float(match.group(1)) * factor:.6g} {match.group(2)}\n"
-                done = True
-            out.write(line)
-    if not done:
-        print(f"LIBERTY VIEW FAIL: {source} has no resistance unit")
-        sys.exit(1)
-
-
-def header(corner, source, target):
-    """The model with the writer's leading comment replaced by the project's."""
-    with open(source) as handle:
-        text = handle.read()
+    text = "".join(output)
     start = text.find("library")
     if start < 0:
-        print(f"LIBERTY VIEW FAIL: {source} holds no library")
-        sys.exit(1)
+        stop(f"{source} holds no library")
     with open(target, "w") as out:
-        out.write(f"/* Generated by make views from the routed database, {corner} corner. Do not edit. */\n")
+        out.write(f"/* Generated by make views (scripts/view_timing.tcl, scripts/liberty_view.py) from the routed "
+                  f"database, {corner} corner. Delays carry derates {late:g} late and {early:g} early. "
+                  f"Do not edit. */\n")
         out.write(text[start:])
+    print(f"LIBERTY VIEW PASS: {counts['arcs']} arcs and {counts['trees']} clock tree paths derated, "
+          f"{counts['resets']} checks of latency-free inputs raised, {target}")
 
 
 if __name__ == "__main__":
-    commands = {"scale": scale, "resistance": scale_resistance, "merge": merge, "header": header}
-    if len(sys.argv) != 5 or sys.argv[1] not in commands:
-        print("usage: liberty_view.py scale|resistance FACTOR IN OUT, merge EARLY LATE OUT, header CORNER IN OUT")
+    if len(sys.argv) != 5:
+        print("usage: liberty_view.py CORNER NOTES RAW.lib OUT.lib")
         sys.exit(2)
-    if sys.argv[1] in ("scale", "resistance"):
-        commands[sys.argv[1]](float(sys.argv[2]), sys.argv[3], sys.argv[4])
-    else:
-        commands[sys.argv[1]](sys.argv[2], sys.argv[3], sys.argv[4])
+    finish(*sys.argv[1:])

@@ -7,7 +7,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {FINAL_DB VIEW_CORNER SPEF VIEW_LIB} {
+foreach name {FINAL_DB VIEW_CORNER SPEF VIEW_LIB VIEW_NOTES} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -50,23 +50,11 @@ switch -exact -- $corner {
 # Views, layout and parasitics of this corner alone
 # ----------------------------------------------------------------------------
 
-# The model writer leaves set_timing_derate out, so at the slow corner the
-# grade's derates come in through copies of the Liberty files whose delays
-# are already scaled (LIBERTY_DIR).
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib]
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-  lappend libraries $kit_dir/sg13g2_sram/lib/${macro}_$sram_corner.lib
-}
-foreach library $libraries {
-  if {[info exists ::env(LIBERTY_DIR)] && $::env(LIBERTY_DIR) ne ""} {
-    set library [file join $::env(LIBERTY_DIR) [file tail $library]]
-  }
-  if {![file exists $library]} {
-    fail "$library does not exist"
-  }
-  read_liberty $library
+  read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 read_db $::env(FINAL_DB)
 read_spef $::env(SPEF)
@@ -83,8 +71,48 @@ set ::SIGNOFF_CORNER   $cell_corner
 set ::SIGNOFF_ROLE     $role
 set ::clock_tree_built 1
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
+
+# The model writer applies the derates to the port checks and the minimum
+# period, but not to the clock-to-output arcs and the clock tree paths, and
+# it cannot keep a bound that ignores clock latency. The derates and the
+# inputs under such a bound are noted for the post-processing.
+set notes {}
+foreach command {set_timing_derate set_max_delay} {
+  rename $command plain_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    lappend ::notes [list COMMAND $args]
+    uplevel 1 [list plain_COMMAND {*}$args]
+  }]
+}
 read_sdc [file join $project_dir constraints ubr_engine.sdc]
+foreach command {set_timing_derate set_max_delay} {
+  rename $command {}
+  rename plain_$command $command
+}
 set_propagated_clock [all_clocks]
+
+set file [open $::env(VIEW_NOTES) w]
+foreach note $notes {
+  lassign $note command words
+  if {$command eq "set_timing_derate"} {
+    if {[llength $words] != 3} {
+      fail "derate on objects, which the model cannot carry: $words"
+    }
+    set side [lsearch -inline -regexp $words {^-(early|late)$}]
+    set kind [lsearch -inline -regexp $words {^-(cell|net)_delay$}]
+    puts $file "derate [string range $side 1 end] [string range $kind 1 end] [lindex $words end]"
+  } elseif {"-ignore_clock_latency" in $words} {
+    set from [lsearch -exact $words -from]
+    if {$from >= 0} {
+      foreach object [lindex $words $from+1] {
+        if {[sta::object_type $object] eq "Port"} {
+          puts $file "latency_free [get_name $object]"
+        }
+      }
+    }
+  }
+}
+close $file
 
 # ----------------------------------------------------------------------------
 # Model
