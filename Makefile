@@ -383,7 +383,7 @@ xcheck-netlist: $(XCHECK_NETLIST) tb/ubr_xcheck_tb.sv
 # Hand-off views
 # ============================================================================
 
-.PHONY: views views-update
+.PHONY: views views-update check-models
 
 VIEWS       := $(BUILD)/views
 VIEW_RUN    := $(VIEWS)/run
@@ -394,6 +394,9 @@ LARGE_VIEWS := $(DESIGN).v $(DESIGN).gds $(DESIGN)_slow.spef $(DESIGN)_typical.s
 CELL_LEFS   := $(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+
+MODEL_CHECKS  := $(CHECKS)/models
+MODEL_FIGURES := $(foreach corner,slow typical fast,$(MODEL_CHECKS)/$(corner)_flat.txt $(MODEL_CHECKS)/$(corner)_model.txt)
 
 views: $(VIEWS)/SHA256SUMS
 
@@ -461,12 +464,46 @@ $(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_tim
 	  $(VIEW_RUN)/$*.lib $@
 
 # A model that took another corner's figures shows here: every
-# clock-to-output arc must fall from slow to typical to fast.
-$(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) scripts/check_models.py
+# clock-to-output arc must fall from slow to typical to fast. Every model
+# must also be no better than flat timing (check-models).
+$(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) scripts/check_models.py \
+                       $(MODEL_FIGURES)
 	$(PYTHON) scripts/check_models.py $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) \
 	  > $(VIEW_RUN)/models.log 2>&1; cat $(VIEW_RUN)/models.log
 	grep -q "^MODEL CHECK PASS" $(VIEW_RUN)/models.log
+	$(MODEL_COMPARE)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Timing models against flat timing
+# ----------------------------------------------------------------------------
+
+# A harness holds each model under the functional constraints and is timed
+# against the routed block with the same parasitics, port by port, along
+# with the minimum period and the clock tree paths. A figure of a model that
+# is better than flat timing by more than 5 ps fails.
+MODEL_SESSION  = $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/model_check.tcl
+
+$(MODEL_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(CONSTRAINTS)
+	mkdir -p $(MODEL_CHECKS)
+	CHECK_SIDE=flat CHECK_CORNER=$* FIGURES=$@.part ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  $(MODEL_SESSION) > $(MODEL_CHECKS)/$*_flat.log 2>&1; grep "^FIGURES" $(MODEL_CHECKS)/$*_flat.log
+	grep -q "^FIGURES PASS" $(MODEL_CHECKS)/$*_flat.log
+	mv $@.part $@
+
+$(MODEL_CHECKS)/%_model.txt: $(MODEL_CHECKS)/%_flat.txt $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN).lef \
+                             $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(CONSTRAINTS)
+	CHECK_SIDE=model CHECK_CORNER=$* FIGURES=$@.part FRAME=$< MODEL_LIB=$(VIEWS)/$(DESIGN)_$*.lib \
+	  BLOCK_LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
+	  $(MODEL_SESSION) > $(MODEL_CHECKS)/$*_model.log 2>&1; grep "^FIGURES" $(MODEL_CHECKS)/$*_model.log
+	grep -q "^FIGURES PASS" $(MODEL_CHECKS)/$*_model.log
+	mv $@.part $@
+
+MODEL_COMPARE = $(PYTHON) scripts/check_models.py compare $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) \
+  $(MODEL_CHECKS) > $(MODEL_CHECKS)/compare.log 2>&1; status=$$?; cat $(MODEL_CHECKS)/compare.log; exit $$status
+
+check-models: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) $(MODEL_FIGURES) scripts/check_models.py
+	$(MODEL_COMPARE)
 
 # ----------------------------------------------------------------------------
 # Resolved constraints

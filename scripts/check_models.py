@@ -1,5 +1,5 @@
 # ============================================================================
-# check_models.py : corner order and clock figures of the timing models
+# check_models.py : timing models against corner order and flat timing
 # ============================================================================
 
 import re
@@ -110,12 +110,9 @@ def read_model(path, corner, voltage, temperature):
     return model
 
 
-def main():
-    if len(sys.argv) != 4:
-        print("usage: check_models.py SLOW.lib TYPICAL.lib FAST.lib")
-        return 2
+def corner_order(paths):
     models = {}
-    for (corner, voltage, temperature), path in zip(CORNERS, sys.argv[1:]):
+    for (corner, voltage, temperature), path in zip(CORNERS, paths):
         models[corner] = read_model(path, corner, voltage, temperature)
     if any(model is None for model in models.values()):
         print("MODEL CHECK FAIL")
@@ -151,6 +148,214 @@ def main():
         return 1
     print(f"MODEL CHECK PASS: {compared} clock-to-output arcs fall from slow to fast")
     return 0
+
+
+# ----------------------------------------------------------------------------
+# Models against flat timing
+# ----------------------------------------------------------------------------
+
+TOLERANCE = 0.005
+
+# Figure kinds in table order. Each is compared as the amount by which the
+# model is better than flat timing for the chip: more slack, a shorter
+# minimum period, a later earliest or an earlier latest clock arrival.
+KINDS = {
+    "input_setup": "input setup slack",
+    "input_hold": "input hold slack",
+    "output_max": "output max slack",
+    "output_min": "output min slack",
+    "period": "minimum period",
+    "tree_max_rise": "latest clock rise",
+    "tree_max_fall": "latest clock fall",
+    "tree_min_rise": "earliest clock rise",
+    "tree_min_fall": "earliest clock fall",
+}
+FIELDS = {"mean_arrival": 4, "period": 4, "input_setup": 4, "input_hold": 4, "output_max": 4, "output_min": 4,
+          "tree_min_rise": 4, "tree_max_rise": 4, "tree_min_fall": 4, "tree_max_fall": 4,
+          "register_setup": 4, "clock_pin_rise": 6, "clock_pin_fall": 6}
+
+
+def read_figures(path, corner):
+    figures = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        problem(f"{corner}: cannot read {path}: {error}")
+        return None
+    for line in lines:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] not in FIELDS or len(fields) != FIELDS[fields[0]]:
+            problem(f"{corner}: unparsed line in {path}: {line}")
+            return None
+        try:
+            values = [float(field) for field in fields[3:]]
+        except ValueError:
+            problem(f"{corner}: unparsed line in {path}: {line}")
+            return None
+        figures[(fields[0], fields[1], fields[2])] = values if len(values) > 1 else values[0]
+    return figures
+
+
+def interpolate(axis, table, value):
+    if value <= axis[0]:
+        return table[0]
+    for index in range(1, len(axis)):
+        if value <= axis[index]:
+            share = (value - axis[index - 1]) / (axis[index] - axis[index - 1])
+            return table[index - 1] + share * (table[index] - table[index - 1])
+    return table[-1]
+
+
+def clock_tables(path, corner):
+    """{clock: {timing type: {cell_rise|cell_fall|period: (axis, values)}}} of a model."""
+    try:
+        with open(path) as handle:
+            root = parse(handle.read())
+    except OSError as error:
+        problem(f"{corner}: cannot read {path}: {error}")
+        return None
+    library = [group for group in root[3] if group[0] == "library"]
+    cells = [group for group in library[0][3] if group[0] == "cell"] if len(library) == 1 else []
+    if len(cells) != 1:
+        problem(f"{corner}: {path} holds no single cell")
+        return None
+    axes = {}
+    for group in library[0][3]:
+        if group[0] == "lu_table_template":
+            axis = re.findall(r"-?[0-9.]+(?:[eE][-+]?[0-9]+)?", group[2].get("index_1", ""))
+            axes[group[1]] = [float(item) for item in axis]
+    found = {}
+    for pin in cells[0][3]:
+        if pin[0] != "pin" or pin[2].get("clock") != "true":
+            continue
+        for arc in pin[3]:
+            kind = arc[2].get("timing_type", "")
+            for table in arc[3]:
+                if kind == "minimum_period" and table[0] == "rise_constraint":
+                    found.setdefault(pin[1], {})["period"] = values(table)[0]
+                elif kind.endswith("clock_tree_path") and table[0] in ("cell_rise", "cell_fall"):
+                    axis = axes.get(table[1], [])
+                    if len(axis) != len(values(table)):
+                        problem(f"{corner}: {pin[1]} {kind} does not match template {table[1]}")
+                        continue
+                    found.setdefault(pin[1], {})[(kind, table[0])] = (axis, values(table))
+    return found
+
+
+def compare_corner(corner, model_path, flat_path, harness_path):
+    flat = read_figures(flat_path, corner)
+    harness = read_figures(harness_path, corner)
+    tables = clock_tables(model_path, corner)
+    if flat is None or harness is None or tables is None:
+        return None
+
+    rows = []
+    for key, value in flat.items():
+        kind, name, clock = key
+        if kind in ("input_setup", "input_hold", "output_max", "output_min"):
+            if key not in harness:
+                problem(f"{corner}: the model has no {KINDS[kind]} of {name} on {clock}")
+                rows.append((kind, name, clock, value, None, None))
+                continue
+            rows.append((kind, name, clock, value, harness[key], harness[key] - value))
+        elif kind == "register_setup":
+            period = flat.get(("period", "-", clock))
+            model_period = tables.get(clock, {}).get("period")
+            if period is None or model_period is None:
+                problem(f"{corner}: no minimum period of {clock} in {'the model' if period else flat_path}")
+                continue
+            rows.append(("period", "-", clock, period - value, model_period, period - value - model_period))
+        elif kind.startswith("tree_"):
+            edge = kind[-4:]
+            pin = harness.get((f"clock_pin_{edge}", clock, clock))
+            tree = tables.get(clock, {}).get((f"{kind[5:8]}_clock_tree_path", f"cell_{edge}"))
+            if pin is None or tree is None:
+                problem(f"{corner}: no {kind[5:8]} clock tree path of {clock} ({edge}) in the model")
+                continue
+            early, late, slew = pin
+            if kind.startswith("tree_max"):
+                model = late + interpolate(*tree, slew)
+                rows.append((kind, "-", clock, value, model, value - model))
+            else:
+                model = early + interpolate(*tree, slew)
+                rows.append((kind, "-", clock, value, model, model - value))
+    for key in harness:
+        if key[0] in ("input_setup", "input_hold", "output_max", "output_min") and key not in flat:
+            print(f"note: {corner}: the model has a {KINDS[key[0]]} of {key[1]} on {key[2]} that flat timing has not")
+    clocks = sorted(key[2] for key in flat if key[0] == "period")
+    if not clocks:
+        problem(f"{corner}: {flat_path} names no clock")
+    for clock in clocks:
+        for kind in ("register_setup", "tree_min_rise", "tree_max_rise", "tree_min_fall", "tree_max_fall"):
+            if (kind, clock, clock) not in flat:
+                problem(f"{corner}: {flat_path} gives no {kind} of {clock}")
+        for kind in ("clock_pin_rise", "clock_pin_fall"):
+            if (kind, clock, clock) not in harness:
+                problem(f"{corner}: {harness_path} gives no {kind} of {clock}")
+        if flat.get(("mean_arrival", "-", clock)) != harness.get(("mean_arrival", "-", clock)):
+            problem(f"{corner}: the harness was not timed with the flat mean arrival of {clock}")
+    if not any(row[0] == "input_setup" for row in rows) or not any(row[0] == "output_max" for row in rows):
+        problem(f"{corner}: no port figures")
+    return rows
+
+
+def compare(paths, figure_dir):
+    failures = []
+    summary = []
+    for (corner, _, _), model_path in zip(CORNERS, paths):
+        rows = compare_corner(corner, model_path, f"{figure_dir}/{corner}_flat.txt",
+                              f"{figure_dir}/{corner}_model.txt")
+        if rows is None:
+            continue
+        print(f"\n{corner} corner: {model_path} against flat timing (ns, gain: how much better the model is)")
+        print(f"  {'check':20s} {'port':18s} {'clock':9s} {'flat':>9s} {'model':>9s} {'gain':>8s}")
+        order = list(KINDS)
+        for kind, name, clock, flat_value, model_value, better in sorted(
+                rows, key=lambda row: (order.index(row[0]), row[2], row[1])):
+            if better is None:
+                print(f"  {KINDS[kind]:20s} {name:18s} {clock:9s} {flat_value:9.4f} {'none':>9s} {'':>8s}  FAIL")
+                continue
+            mark = ""
+            if better > TOLERANCE:
+                mark = "  FAIL"
+                failures.append((better, corner, kind, name, clock))
+                print(f"FAIL  {corner} {kind} {name} {clock}: model better than flat by {better:+.4f} ns")
+            print(f"  {KINDS[kind]:20s} {name:18s} {clock:9s} {flat_value:9.4f} {model_value:9.4f} "
+                  f"{better:+8.4f}{mark}")
+        for kind in KINDS:
+            gains = [row[5] for row in rows if row[0] == kind and row[5] is not None]
+            if gains:
+                summary.append((corner, kind, len(gains), max(gains), min(gains)))
+
+    print(f"\n{'corner':8s} {'check':20s} {'figures':>7s} {'greatest gain':>14s} {'greatest loss':>14s}")
+    for corner, kind, count, best, worst in summary:
+        print(f"{corner:8s} {KINDS[kind]:20s} {count:7d} {best:+14.4f} {-worst:+14.4f}")
+    if problems or failures:
+        text = f"{len(failures)} figures better than flat timing by more than {TOLERANCE * 1000:.0f} ps"
+        if failures:
+            gain, *worst = max(failures)
+            text += f", worst {' '.join(worst)} by {gain:+.4f} ns"
+        if problems:
+            text += f", {len(problems)} problem(s): {problems[0]}"
+        print(f"MODEL CHECK FAIL: {text}")
+        return 1
+    count = sum(item[2] for item in summary)
+    print(f"MODEL CHECK PASS: {count} figures at three corners, none better than flat timing by more than "
+          f"{TOLERANCE * 1000:.0f} ps")
+    return 0
+
+
+def main():
+    if len(sys.argv) == 4:
+        return corner_order(sys.argv[1:])
+    if len(sys.argv) == 6 and sys.argv[1] == "compare":
+        return compare(sys.argv[2:5], sys.argv[5])
+    print("usage: check_models.py SLOW.lib TYPICAL.lib FAST.lib\n"
+          "       check_models.py compare SLOW.lib TYPICAL.lib FAST.lib FIGURE_DIR")
+    return 2
 
 
 if __name__ == "__main__":
