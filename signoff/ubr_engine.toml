@@ -328,3 +328,12 @@ name    = "thinned_grid"
 build   = "sh tests/faults/thin_grid.sh"
 command = "make check-em"
 says    = "over the limit"
+
+# Timing models: the slow model's setup check of chan_valid lowered by
+# 0.1 ns. Its harness figures are removed, so that they are timed again.
+[[fault]]
+name    = "optimistic_model_setup"
+build   = "python3 tests/faults/damage.py check-margin build/views/ubr_engine_slow.lib chan_valid setup_rising -0.1 && rm -f build/checks/models/slow_model.txt"
+command = "make -o build/flow/9_final.odb -o build/flow/9_final.def -o build/flow/9_final.v -o build/checks/parasitics/slow.spef -o build/checks/parasitics/nominal.spef -o build/checks/parasitics/fast.spef -o build/views/ubr_engine.lef -o build/views/ubr_engine.v -o build/views/ubr_engine_slow.lib -o build/views/ubr_engine_typical.lib -o build/views/ubr_engine_fast.lib check-models"
+says    = "FAIL  slow input_setup chan_valid"
+needs   = ["build/flow/9_final.def", "build/views/ubr_engine.v", "build/views/ubr_engine_*.spef", "build/checks/parasitics/*.spef"]

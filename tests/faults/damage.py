@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# damage.py : plants one fault in a built netlist, DEF or SPEF
+# damage.py : plants one fault in a built netlist, DEF, SPEF or model
 # ============================================================================
 
 import argparse
@@ -157,6 +157,39 @@ def tie_pin(args):
 
 
 # ----------------------------------------------------------------------------
+# Liberty model
+# ----------------------------------------------------------------------------
+
+# Every constraint table of the pin's checks of one type is moved by the
+# amount, as a writer that lost part of a path would do.
+def check_margin(args):
+    lines = read(args.file).split("\n")
+    start = next((number for number, line in enumerate(lines)
+                  if re.match(rf'\s*pin\s*\(\s*"?{re.escape(args.pin)}"?\s*\)', line)), None)
+    if start is None:
+        stop(f"pin {args.pin} not found")
+    depth = 0
+    in_check = False
+    moved = 0
+    for number in range(start, len(lines)):
+        line = lines[number]
+        if re.match(r"\s*timing\s*\(\s*\)", line):
+            in_check = False
+        if re.match(rf"\s*timing_type\s*:\s*{args.type}\s*;", line):
+            in_check = True
+        if in_check and (re.match(r'\s*values\s*\(', line) or re.match(r'\s*"', line)):
+            lines[number] = re.sub(r"-?\d+\.\d+(?:[eE][-+]?\d+)?",
+                                   lambda match: f"{float(match.group()) + args.amount:.5f}", line)
+            moved += 1
+        depth += line.count("{") - line.count("}")
+        if depth == 0 and number > start:
+            break
+    if moved == 0:
+        stop(f"pin {args.pin} has no {args.type} check")
+    write(args.file, "\n".join(lines))
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -199,6 +232,13 @@ command.add_argument("instance")
 command.add_argument("pin")
 command.add_argument("value", choices=["0", "1"])
 command.set_defaults(run=tie_pin)
+
+command = commands.add_parser("check-margin", help="move a pin's timing checks of one type in a Liberty model")
+command.add_argument("file")
+command.add_argument("pin")
+command.add_argument("type")
+command.add_argument("amount", type=float)
+command.set_defaults(run=check_margin)
 
 args = parser.parse_args()
 args.run(args)
