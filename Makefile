@@ -454,13 +454,17 @@ $(VIEWS)/$(DESIGN).scan: $(FLOW)/9_final.v scripts/scan_trace.tcl | $(VIEW_RUN)
 # The writer folds the grade's derates into the port checks and the minimum
 # period only. The session notes the derates and the inputs whose bound
 # ignores clock latency, and the post-processing derates the arcs and clock
-# tree paths and raises those inputs' checks.
+# tree paths and raises those inputs' checks. Every figure then moves by a
+# margin to the pessimistic side, because the writer's tables came out up
+# to 4 ps better than flat timing on some ports.
+MODEL_MARGIN := 0.005
+
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
                           scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
 	$(if $(value layout_view),,$(error no layout command is defined))
 	FINAL_DB=$(FINAL_DB) VIEW_CORNER=$* SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_LIB=$(VIEW_RUN)/$*.lib \
 	  VIEW_NOTES=$(VIEW_RUN)/$*.notes $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$*.log)
-	$(PYTHON) scripts/liberty_view.py $(if $(filter slow,$*),"slow aged",$*) $(VIEW_RUN)/$*.notes \
+	$(PYTHON) scripts/liberty_view.py $(if $(filter slow,$*),"slow aged",$*) $(MODEL_MARGIN) $(VIEW_RUN)/$*.notes \
 	  $(VIEW_RUN)/$*.lib $@
 
 # A model that took another corner's figures shows here: every
