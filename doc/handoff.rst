@@ -42,15 +42,21 @@ given in the table below.
    ==========================  =========================================
 
 The models are functional-mode models without a driving cell on the ports.
-The model writer leaves derates out, so the slow model folds in the grade's
-late derate for its maximum arcs and hold checks and the early derate for
-its minimum arcs and setup checks. Its input checks err on the optimistic
-side by the derate difference on the path from the pin to its register
-(about 0.09 ns at ``chan_*`` and up to 0.34 ns at ``ring_in_*`` on the run 20
-database). The crossing bounds of the block's constraints are not in the
-models. For hold at the chip level, flat timing with the netlist and SPEF
-of the block is the reference, and hold inside the block reads a few
-picoseconds worse there than in the block alone.
+Each folds in its corner's derates (at the slow corner the grade's, 1.1025
+late on cells) and a margin of 5 ps to the pessimistic side, so the chip
+must time the block's instances with a derate of 1.0. The checks of
+``core_rst_n`` and ``ring_rst_n`` take no clock latency credit, as their
+bound in the block's constraints ignores clock latency. ``make
+check-models`` times each model in a harness under the block's port
+budgets against the flat block with the same parasitics, at every corner.
+At commit ``a649e7d`` no figure of the models was better than flat timing.
+The minimum period of ``core_clk`` is 7.223 ns at the slow corner, 5.5 ps
+above flat register-to-register timing, and the largest pessimism is
+0.239 ns on the setup check of ``core_rst_n``. The crossing bounds of the
+block's constraints are not in the models. For hold at the chip level,
+flat timing with the netlist and SPEF of the block is the reference, and
+hold inside the block reads a few picoseconds worse there than in the
+block alone.
 
 2 Pins
 ======
@@ -315,8 +321,10 @@ fill step needs the GDS, not the abstract. TopMetal2 is free for the chip.
 The open items of the block at release are listed below, each with its
 reason.
 
-1. The slow timing model's input checks err optimistically by up to
-   0.34 ns, because the model writer leaves derates out (section 1).
+1. The timing models are held to flat timing at each port's worst path
+   and at the slews and loads of the block's port budgets only. Other
+   slews and loads, the minimum pulse widths and the shift mode are not
+   compared (section 1).
 2. The IR drop was computed with ideal supplies at the block's pins. The
    chip's grid and bumps are not in it.
 3. DRC ran without the density rules, and sign-off treats the SRAMs as
