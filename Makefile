@@ -383,7 +383,7 @@ xcheck-netlist: $(XCHECK_NETLIST) tb/ubr_xcheck_tb.sv
 # Hand-off views
 # ============================================================================
 
-.PHONY: views views-update
+.PHONY: views views-update check-models
 
 VIEWS       := $(BUILD)/views
 VIEW_RUN    := $(VIEWS)/run
@@ -395,11 +395,8 @@ CELL_LEFS   := $(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 
-# The slow corner's derates, read from the grade script: $(1) is -late or
-# -early, $(2) -cell_delay or -net_delay.
-GRADE_DERATE = $(shell printf '%s\n' 'set SIGNOFF_ROLE slow' 'proc set_timing_derate {args} {puts $$args}' \
-  'proc set_max_transition {args} {}' 'proc current_design {} {}' 'proc all_clocks {} {}' \
-  'source grade/derate.tcl' | tclsh | awk '$$1 == "$(1)" && $$2 == "$(2)" {print $$3}')
+MODEL_CHECKS  := $(CHECKS)/models
+MODEL_FIGURES := $(foreach corner,slow typical fast,$(MODEL_CHECKS)/$(corner)_flat.txt $(MODEL_CHECKS)/$(corner)_model.txt)
 
 views: $(VIEWS)/SHA256SUMS
 
@@ -454,47 +451,63 @@ $(VIEWS)/$(DESIGN).scan: $(FLOW)/9_final.v scripts/scan_trace.tcl | $(VIEW_RUN)
 # Timing models, one session a corner
 # ----------------------------------------------------------------------------
 
+# The writer folds the grade's derates into the port checks and the minimum
+# period only. The session notes the derates and the inputs whose bound
+# ignores clock latency, and the post-processing derates the arcs and clock
+# tree paths and raises those inputs' checks. Every figure then moves by a
+# margin to the pessimistic side, because the writer's tables came out up
+# to 4 ps better than flat timing on some ports.
+MODEL_MARGIN := 0.005
+
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
                           scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
 	$(if $(value layout_view),,$(error no layout command is defined))
 	FINAL_DB=$(FINAL_DB) VIEW_CORNER=$* SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_LIB=$(VIEW_RUN)/$*.lib \
-	  $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$*.log)
-	$(PYTHON) scripts/liberty_view.py header $* $(VIEW_RUN)/$*.lib $@
-
-# The model writer drops set_timing_derate, so the slow model is written
-# twice, from Liberty and parasitics scaled by the late and by the early
-# derate, and its minimum arcs and setup checks come from the early one.
-$(VIEW_RUN)/derated.done: $(SLOW_LIBS) $(VIEWS)/$(DESIGN)_slow.spef grade/derate.tcl scripts/liberty_view.py | $(VIEW_RUN)
-	rm -rf $(VIEW_RUN)/early $(VIEW_RUN)/late
-	mkdir -p $(VIEW_RUN)/early $(VIEW_RUN)/late
-	for lib in $(SLOW_LIBS); do \
-	  $(PYTHON) scripts/liberty_view.py scale $(call GRADE_DERATE,-early,-cell_delay) $$lib $(VIEW_RUN)/early/$$(basename $$lib) && \
-	  $(PYTHON) scripts/liberty_view.py scale $(call GRADE_DERATE,-late,-cell_delay) $$lib $(VIEW_RUN)/late/$$(basename $$lib) || exit 1; \
-	done
-	$(PYTHON) scripts/liberty_view.py resistance $(call GRADE_DERATE,-early,-net_delay) \
-	  $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_RUN)/early/slow.spef
-	$(PYTHON) scripts/liberty_view.py resistance $(call GRADE_DERATE,-late,-net_delay) \
-	  $(VIEWS)/$(DESIGN)_slow.spef $(VIEW_RUN)/late/slow.spef
-	touch $@
-
-$(VIEWS)/$(DESIGN)_slow.lib: $(FINAL_DB) $(VIEW_RUN)/derated.done scripts/view_timing.tcl \
-                             scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
-	$(if $(value layout_view),,$(error no layout command is defined))
-	for side in early late; do \
-	  FINAL_DB=$(FINAL_DB) VIEW_CORNER=slow LIBERTY_DIR=$(VIEW_RUN)/$$side SPEF=$(VIEW_RUN)/$$side/slow.spef \
-	    VIEW_LIB=$(VIEW_RUN)/slow_$$side.lib $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/slow_$$side.log) \
-	    || exit 1; \
-	done
-	$(PYTHON) scripts/liberty_view.py merge $(VIEW_RUN)/slow_early.lib $(VIEW_RUN)/slow_late.lib $(VIEW_RUN)/slow.lib
-	$(PYTHON) scripts/liberty_view.py header "slow aged" $(VIEW_RUN)/slow.lib $@
+	  VIEW_NOTES=$(VIEW_RUN)/$*.notes $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$*.log)
+	$(PYTHON) scripts/liberty_view.py $(if $(filter slow,$*),"slow aged",$*) $(MODEL_MARGIN) $(VIEW_RUN)/$*.notes \
+	  $(VIEW_RUN)/$*.lib $@
 
 # A model that took another corner's figures shows here: every
-# clock-to-output arc must fall from slow to typical to fast.
-$(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) scripts/check_models.py
+# clock-to-output arc must fall from slow to typical to fast. Every model
+# must also be no better than flat timing (check-models).
+$(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) scripts/check_models.py \
+                       $(MODEL_FIGURES)
 	$(PYTHON) scripts/check_models.py $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) \
 	  > $(VIEW_RUN)/models.log 2>&1; cat $(VIEW_RUN)/models.log
 	grep -q "^MODEL CHECK PASS" $(VIEW_RUN)/models.log
+	$(MODEL_COMPARE)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Timing models against flat timing
+# ----------------------------------------------------------------------------
+
+# A harness holds each model under the functional constraints and is timed
+# against the routed block with the same parasitics, port by port, along
+# with the minimum period and the clock tree paths. A figure of a model that
+# is better than flat timing by more than 5 ps fails.
+MODEL_SESSION  = $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/model_check.tcl
+
+$(MODEL_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(CONSTRAINTS)
+	mkdir -p $(MODEL_CHECKS)
+	CHECK_SIDE=flat CHECK_CORNER=$* FIGURES=$@.part ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+	  $(MODEL_SESSION) > $(MODEL_CHECKS)/$*_flat.log 2>&1; grep "^FIGURES" $(MODEL_CHECKS)/$*_flat.log
+	grep -q "^FIGURES PASS" $(MODEL_CHECKS)/$*_flat.log
+	mv $@.part $@
+
+$(MODEL_CHECKS)/%_model.txt: $(MODEL_CHECKS)/%_flat.txt $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN).lef \
+                             $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(CONSTRAINTS)
+	CHECK_SIDE=model CHECK_CORNER=$* FIGURES=$@.part FRAME=$< MODEL_LIB=$(VIEWS)/$(DESIGN)_$*.lib \
+	  BLOCK_LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
+	  $(MODEL_SESSION) > $(MODEL_CHECKS)/$*_model.log 2>&1; grep "^FIGURES" $(MODEL_CHECKS)/$*_model.log
+	grep -q "^FIGURES PASS" $(MODEL_CHECKS)/$*_model.log
+	mv $@.part $@
+
+MODEL_COMPARE = $(PYTHON) scripts/check_models.py compare $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) \
+  $(MODEL_CHECKS) > $(MODEL_CHECKS)/compare.log 2>&1; status=$$?; cat $(MODEL_CHECKS)/compare.log; exit $$status
+
+check-models: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) $(MODEL_FIGURES) scripts/check_models.py
+	$(MODEL_COMPARE)
 
 # ----------------------------------------------------------------------------
 # Resolved constraints
