@@ -274,7 +274,7 @@ check-em: $(EM_GRID_DIR)/grid_shapes.tsv $(EM_DIR)/trunks.tsv \
 
 # The placed-design check holds utilization at placement start to the
 # specification's 52 %, among the other floorplan targets.
-checks: check-floorplan check-clocks check-slew check-trunks check-em scan-sim xcheck
+checks: check-floorplan check-clocks check-slew check-trunks check-em check-models scan-sim xcheck
 
 # ============================================================================
 # Sign-off
