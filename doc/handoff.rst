@@ -73,23 +73,25 @@ the centre coordinates of the first and last pin of each group.
    =====  ======  =====================================  ================================
    edge   layer   pins                                   position (um)
    =====  ======  =====================================  ================================
-   west   Metal3  ``chan_q[11:0]``                       y 509.46 to 573.30
-   west   Metal3  ``chan_i[11:0]``                       y 620.34 to 692.58
-   west   Metal3  ``chan_valid``, ``chan_slot``          y 729.54, 746.34
-   east   Metal3  ``stk_i[13:0]``                        y 564.90 to 605.22
-   east   Metal3  ``stk_q[13:0]``                        y 625.38 to 654.78
-   east   Metal3  ``stk_valid``, ``stk_slot``            y 628.74, 640.50
-   north  Metal4  ``ring_rst_n``                         x 566.88
-   north  Metal4  ``ring_in_*`` (18 pins)                x 612.96 to 659.04
-   north  Metal4  ``ring_out_*`` (18 pins)               x 627.36 to 673.44
-   north  Metal4  ``ring_clk``, ``core_clk``             x 636.00, 669.60
-   south  Metal4  ``scan_in[11:0]``, ``scan_out[11:0]``  x 20.64 to 420.96
-   south  Metal4  ``scan_mode``, ``scan_en``             x 434.40, 435.36
+   west   Metal3  ``chan_i[11:0]``                       y 543.06 to 608.58
+   west   Metal3  ``chan_q[11:0]``                       y 670.74 to 762.30
+   west   Metal3  ``chan_valid``, ``chan_slot``          y 706.86, 768.18
+   east   Metal3  ``stk_q[13:0]``                        y 500.22 to 527.10
+   east   Metal3  ``stk_i[13:0]``                        y 561.54 to 615.30
+   east   Metal3  ``stk_valid``, ``stk_slot``            y 630.42, 648.90
+   north  Metal4  ``ring_in_*`` (18 pins)                x 600.48 to 672.48
+   north  Metal4  ``ring_out_*`` (18 pins)               x 601.44 to 623.52
+   north  Metal4  ``ring_rst_n``                         x 618.72
+   north  Metal4  ``ring_clk``, ``core_clk``             x 669.60, 673.44
+   south  Metal4  ``scan_in[11:0]``, ``scan_out[11:0]``  x 20.64 to 430.56
+   south  Metal4  ``scan_mode``, ``scan_en``             x 431.52, 432.48
+   south  Metal4  ``mbist_start``, ``mbist_fail``,       x 433.44, 434.40, 435.36
+                  ``mbist_done``
    south  Metal4  ``core_rst_n``                         x 436.32
    =====  ======  =====================================  ================================
 
 The ``ring_in_*`` and ``ring_out_*`` pins are interleaved in one group of
-61 um in the gap between the two western north macros. ``views/ubr_engine.lef`` gives
+72 um in the gap between the two western north macros. ``views/ubr_engine.lef`` gives
 every pin's exact shape.
 
 2.2 Placement of the four instances
