@@ -10,9 +10,10 @@ ubr_engine integration notes
 macros inside, routed on Metal1 to Metal5 with its supply pins on
 TopMetal1. TopMetal2 is left to the chip. Four instances serve the eight
 user bands, share the chip's clock root with the output stacker and form one
-register ring. Every figure below comes from run 28, the release run
-``make release`` at commit ``048d053`` (tag ``v1.0``), unless another run
-is named.
+register ring. Every figure below comes from run 33, the release run of
+release 1.1 (``make release`` at commit ``ba69f9c``), unless another run is
+named. Release 1.1 adds a memory test of the six SRAMs (section 5.3) with
+three pins on the south edge, and new timing models (section 1).
 
 1 Views
 =======
@@ -143,18 +144,19 @@ table below.
    =====================================  ===========  ===========  ===========
    figure                                 slow, aged   typical      fast
    =====================================  ===========  ===========  ===========
-   ``core_clk`` deepest sink, own report  1.469 ns     not run      0.617 ns
-   ``core_clk`` skew, every sink          0.069 ns     not run      0.046 ns
-   ``core_clk`` mean register arrival     1.328 ns     0.833 ns     0.568 ns
-   ``ring_clk`` mean register arrival     0.569 ns     0.350 ns     0.233 ns
-   ``core_clk`` insertion, model          1.387 ns     0.807 ns     0.556 ns
-   ``ring_clk`` insertion, model          0.472 ns     0.276 ns     0.192 ns
-   ``core_clk`` pin capacitance, model    18.2 fF      19.1 fF      20.2 fF
-   ``ring_clk`` pin capacitance, model    31.7 fF      31.2 fF      30.8 fF
+   ``core_clk`` deepest sink, own report  1.576 ns     not run      0.654 ns
+   ``core_clk`` skew, every sink          0.083 ns     not run      0.078 ns
+   ``core_clk`` mean register arrival     1.428 ns     0.879 ns     0.585 ns
+   ``ring_clk`` mean register arrival     0.664 ns     0.410 ns     0.275 ns
+   ``core_clk`` insertion, model          1.407 ns     0.869 ns     0.598 ns
+   ``ring_clk`` insertion, model          0.570 ns     0.356 ns     0.248 ns
+   ``core_clk`` pin capacitance, model    23.9 fF      24.2 fF      24.7 fF
+   ``ring_clk`` pin capacitance, model    31.7 fF      31.1 fF      30.8 fF
    =====================================  ===========  ===========  ===========
 
 The deepest sink and the skew come from the project's clock report, which
-counts the six macro clock pins with the registers, and the mean arrivals
+counts the twelve macro clock pins (``A_CLK`` and ``A_BIST_CLK`` of each
+macro, on one leaf) with the registers, and the mean arrivals
 from sign-off, both behind an ``sg13g2_buf_2`` on the clock port. The model
 figures are the timing models' clock tree paths at the smallest input slew
 with no driving cell.
@@ -162,14 +164,15 @@ with no driving cell.
 The chip shares one clock root between the four engines and the stacker,
 and every sink of the five must stay within 2.7 ns of insertion delay and
 0.6 ns of skew at the slow (aged) and the fast corner. The block takes
-1.469 ns of the 2.7 ns and 0.069 ns of the 0.6 ns at the slow corner. The
+1.576 ns of the 2.7 ns and 0.083 ns of the 0.6 ns at the slow corner. The
 chip's root and its branch to each engine must therefore:
 
-* reach each engine's ``core_clk`` pin within 1.23 ns (2.7 ns less 1.469 ns) at the slow
-  corner, so that the deepest sink stays within 2.7 ns;
+* reach each engine's ``core_clk`` pin within 1.12 ns (2.7 ns less
+  1.576 ns) at the slow corner, so that the deepest sink stays within
+  2.7 ns;
 * arrive at the five clock pins within 0.6 ns less the largest skew inside
-  a block (0.069 ns here, and the stacker's own) of each other, at both
-  corners, with the fast corner's smaller insertion (0.617 ns) in mind;
+  a block (0.083 ns here, and the stacker's own) of each other, at both
+  corners, with the fast corner's smaller insertion (0.654 ns) in mind;
 * keep the clock pin slew near that of ``sg13g2_buf_2`` on these pins
   (the block's tree was signed off behind that driver).
 
@@ -211,19 +214,19 @@ glitches (``runs/13_current_density.rst``).
    ==================  =========  ========================
    activity            power      current of each rail
    ==================  =========  ========================
-   workload            21.48 mW     17.9 mA
-   bound               161.1 mW     134 mA
+   workload            24.47 mW     20.4 mA
+   bound               177.7 mW     148 mA
    ==================  =========  ========================
 
 The static drop inside the block, with ideal supplies at its TopMetal1
-pins, is 0.052 % (0.63 mV) of the supply at the workload. The specification allows 3 %
+pins, is 0.047 % (0.56 mV, ``VSS``) of the supply at the workload. The specification allows 3 %
 per rail for the whole chip, and the drops of the levels add, so the chip's
 grid and bumps may take the rest (about 2.9 %). At the bound activity
-the block's drop scales with its current, about 7.5 times the workload's.
+the block's drop scales with its current, about 7.3 times the workload's.
 
 The current density of the block's grid and clock trunks is checked against
-the kit's limits by ``make check-em`` (least margin 3.4 on the grid
-and 12.9 on the trunks at the bound activity, run 28). Those
+the kit's limits by ``make check-em`` (least margin 3.7 on the grid
+and 17.7 on the trunks at the bound activity). Those
 limits hold for 11 years at 105 C, not for the grade's 15 years at 125 C
 (open item 8).
 
@@ -234,8 +237,9 @@ limits hold for 11 years at 105 C, not for the grade's 15 years at 125 C
 ---------------
 
 Every register of the block is a scan flop on one of twelve chains. Chains
-0 to 10 hold ``core_clk`` registers (354 or 355 flops each) and chain 11 the
-``ring_clk`` registers (300 flops). The chains need no lockup latch, because
+0 to 10 hold ``core_clk`` registers (385 or 386 flops each) and chain 11 the
+``ring_clk`` registers (328 flops). The memory test's flops are on the
+chains like every other register. The chains need no lockup latch, because
 no chain mixes clocks. ``views/ubr_engine.scan`` lists every chain flop by
 flop from the scan input, with the number of inversions along it, generated
 from the routed netlist by ``make views``.
@@ -322,11 +326,16 @@ arrival at the block's registers, are given in the table below.
    ``ring_in_*``      ring_clk   18.0 / 0.0 ns        ``sg13g2_buf_2``
    ``ring_out_*``     ring_clk   18.0 / 0.0 ns        50 fF
    ``scan_out*``      per chain  3.4 / 0.0 ns         20 fF
+   ``mbist_start``    core_clk   3.0 / 0.0 ns         ``sg13g2_buf_2``
+   ``mbist_done``,    core_clk   3.4 / 0.0 ns         20 fF
+   ``mbist_fail``
    =================  =========  ===================  ==================
 
 The block assumes of the chip:
 
 * ``scan_en`` and ``scan_mode`` held low in functional use;
+* ``mbist_start`` driven on ``core_clk`` by the chip's test controller and
+  held low in functional use, since a test erases the tables;
 * clocks and resets driven by cells no weaker than ``sg13g2_buf_2``, with
   the clock slew that such a driver gives;
 * the stacker registering ``stk_*`` on ``core_clk`` within 3.4 ns of wire
@@ -359,13 +368,18 @@ reason.
 3. DRC ran without the density rules, and sign-off treats the SRAMs as
    black boxes in DRC and LVS, so their inside is not checked here.
 4. Power comes from zero-delay activity, so glitch power is left out.
-5. No production test path reaches the SRAMs' contents or test ports
-   (section 5.3).
+5. The memory test does not reach the memories' functional inputs or the
+   nets that drive them, and has no retention pause (section 5.3). A
+   functional pattern must cover the first. No run checks that the count of
+   a ``MBIST_CTRL`` write and its outcome reach the ring in one status copy
+   (interface specification, 8.2), because a copy meets the one-cycle
+   window too rarely; a bad copy of the RTL that breaks it passed the
+   testbench.
 6. The bench checks test mode in capture at the functional clock periods
    only. Shift is covered by the scan shift simulation of the routed
    netlist, and the end of the crossing reset with a core clock slower
    than a third of the ring clock is not checked.
-7. The RTL check proved all but 381 of 13,520 compare points (MAC
+7. The RTL check proved all but 382 of 14,620 compare points (MAC
    products), which rest on 20,000 random cycles.
 8. The kit's current density limits hold for 11 years at 105 C, not the
    grade's 15 years at 125 C. The kit gives no activation energy or
@@ -374,3 +388,9 @@ reason.
    about 0.43 times the kit's, so a margin of 2.3 would be needed. Contacts
    have no limit in the technology LEF, and Joule heating of the clock nets
    is not judged.
+9. The outline was frozen at 52% utilization at placement start, and the
+   memory test fills it to 54.08%, within the 55% that the block plan
+   (7.1) allows changes after freeze.
+10. The workload's power rose from 21.48 to 24.47 mW with the memory test,
+    partly because the compare registers of each memory follow the read
+    data in every cycle, also outside a test. Their enable was not gated.

@@ -324,10 +324,20 @@ address pipeline that matches them.
 
 Every path of the test runs at 7.52 ns in mode ``func`` with no exception.
 A test takes 7,936 access cycles and at most 20 cycles of selection, idle
-cycles and pipeline, 59.83 us at the most. The controller and the slices add about 230 flops and 1,000 gates,
-about 25,000 um2 after scan, which raises the utilization of the frozen core
-by under two points. The status word that crosses to the ring grows by 26
-bits, and the ring node reads the two result registers from it.
+cycles and pipeline, 59.83 us at the most. In the RTL, ``running`` rises at
+S + 1, ``A_BIST_EN`` is first sampled high at S + 3, the first access is
+sampled at S + 5 and the last at S + 7,940, ``A_BIST_EN`` is first sampled
+low at S + 7,942, ``done`` is set at S + 7,943 and ``mbist_done`` at
+S + 7,944.
+
+The estimate before the RTL was about 230 flops and 1,000 gates.
+Synthesis counts 366 more registers (4,570 in all): 100 in the controller,
+25 in each of the six slices, 29 in the core's register decode, 55 on the
+ring side of the status crossing, which grows by 27 bits, and 32
+read-capture flops of the ``hi`` coefficient memories that no coefficient
+reads, which synthesis removed before and keeps now because the compare
+reads them. Cells after scan grow from 506,243 to 538,088 um2, which fills
+the frozen core to 54.08% at placement start (7.1).
 
 4 Timing budgets
 ================

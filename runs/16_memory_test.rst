@@ -142,4 +142,35 @@ status copy, which no run has. It is listed as a weakness.
 4 Record run
 ============
 
-To be completed from run 32.
+Run 32 was ``make signoff SIGNOFF_ARGS=--record`` on run 30's layout at
+commit ``09b37b8``, after ``make views-update`` had renewed the committed
+views from it. Sign-off ended with ``SIGNOFF PASS ubr_engine: 31 passed;
+not applicable: frozen, levels, record`` and wrote the record, and every
+own check that follows it passed. The figures of the change against the
+release 1.0 run are given in the table below.
+
+.. table:: Release 1.0 (run 28) against run 32
+
+   ==========================================  ==============  ==============
+   figure                                      run 28          run 32
+   ==========================================  ==============  ==============
+   synthesized cells (sign-off's count)        29,689          30,995
+   cells, buffers and ties aside               28,703          30,086
+   placed cells                                33,948          35,279
+   cell area                                   551,325 um2     587,416 um2
+   wire length                                 1,313,540 um    1,452,930 um
+   setup slack, func, slow                     +0.303 ns       +0.929 ns
+   hold slack, func, fast                      +0.098 ns       +0.075 ns
+   power, workload, typical                    21.48 mW        24.47 mW
+   static IR drop, worst rail                  0.052 %         0.047 %
+   current density, least margin, grid         3.4             3.7
+   ==========================================  ==============  ==============
+
+The change adds 1,331 placed cells and 36,091 um2 of cell area. The worst
+functional hold path now ends at a test port mask pin (``A_BIST_BM``) of
+``u_coef_b0_lo``, +0.075 ns at the fast corner. The workload's power rose
+by 3.0 mW. The tree has more leaf buffers, since leaf clusters hold six
+loads in place of seven, it clocks 366 more flops, and the compare
+registers of each slice follow the read data in every cycle, also outside
+a test. How the 3.0 mW divides among these was not measured. The better setup
+slack comes with the new placement and was not traced to one cause.

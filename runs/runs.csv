@@ -27,3 +27,7 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 26,14_release.rst,sign-off (record),SIGNOFF PARTIAL: figures of bench size placement routing power slack and exceptions recorded,0.303,0.000,0.067,0,not run,33948,551325
 27,14_release.rst,release,SIGNOFF FAIL on the record alone (timed endpoints written by a partial run),0.303,0.000,0.067,0,0,33948,551325
 28,14_release.rst,release,SIGNOFF PASS with the release bars (make release from an emptied build in the project folder; lock and rebuilt pass; 10 of 10 faults caught); own checks all pass,0.303,0.000,0.067,0,0,33948,551325
+29,16_memory_test.rst,GDS,layout of the memory test; the test port clock pins kept short tree branches of their own ahead of the registers (flow's own timing),0.730,0.000,0.070,0,0,not counted,584821
+30,16_memory_test.rst,GDS and sign-off timing,both clock pins of each macro on one register leaf; SIGNOFF PARTIAL with slack electrical clocks constrained exceptions sdc and crossings passing,0.929,0.000,0.075,0,0,35279,587416
+31,16_memory_test.rst,sign-off (function),SIGNOFF PARTIAL with design bench coverage mutants and gatesim passing (twelve runs; 30 of 30 and 20 of 20 mutants),not timed,not timed,not timed,not run,not run,not counted,not counted
+32,16_memory_test.rst,sign-off (record),SIGNOFF PASS with 31 checks and the record written; own checks all pass,0.929,0.000,0.075,0,0,35279,587416
