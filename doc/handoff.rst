@@ -50,10 +50,11 @@ must time the block's instances with a derate of 1.0. The checks of
 bound in the block's constraints ignores clock latency. ``make
 check-models`` times each model in a harness under the block's port
 budgets against the flat block with the same parasitics, at every corner.
-At commit ``a649e7d`` no figure of the models was better than flat timing.
-The minimum period of ``core_clk`` is 7.223 ns at the slow corner, 5.5 ps
-above flat register-to-register timing, and the largest pessimism is
-0.239 ns on the setup check of ``core_rst_n``. The crossing bounds of the
+In run 33 no figure of the models was better than flat timing by more
+than 1.7 ps (a hold check at the slow corner). The minimum period of
+``core_clk`` is 6.597 ns at the slow corner, 5.7 ps above flat
+register-to-register timing, and the largest pessimism is 0.248 ns on the
+setup check of ``core_rst_n``. The crossing bounds of the
 block's constraints are not in the models. For hold at the chip level,
 flat timing with the netlist and SPEF of the block is the reference, and
 hold inside the block reads a few picoseconds worse there than in the
@@ -263,7 +264,7 @@ block does in test mode.
 The block tests its six SRAMs through their own test ports (interface
 specification, 8). A test runs March C- on a solid and a checkerboard
 background and then checks every write-mask bit, 7,936 accesses to each
-memory at the core clock, and takes at most 7,957 core cycles, 59.83 us at
+memory at the core clock, and takes at most 7,957 core cycles, 59.84 us at
 133 MHz. The memory contents are lost.
 
 In production the tester starts the test with the ``mbist_start`` pin and

@@ -31,3 +31,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 30,16_memory_test.rst,GDS and sign-off timing,both clock pins of each macro on one register leaf; SIGNOFF PARTIAL with slack electrical clocks constrained exceptions sdc and crossings passing,0.929,0.000,0.075,0,0,35279,587416
 31,16_memory_test.rst,sign-off (function),SIGNOFF PARTIAL with design bench coverage mutants and gatesim passing (twelve runs; 30 of 30 and 20 of 20 mutants),not timed,not timed,not timed,not run,not run,not counted,not counted
 32,16_memory_test.rst,sign-off (record),SIGNOFF PASS with 31 checks and the record written; own checks all pass,0.929,0.000,0.075,0,0,35279,587416
+33,17_release.rst,release,SIGNOFF PASS with the release bars (make release from an emptied build in the project folder at ba69f9c; lock and rebuilt pass; 11 of 11 faults caught); own checks all pass,0.929,0.000,0.075,0,0,35279,587416
