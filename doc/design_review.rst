@@ -386,8 +386,8 @@ in the table below, where ``memory_test`` is the testbench run of the test.
        assertion in each wrapper (plan 3.2). A data check in the
        constraints was tried and dropped (plan 3.2). Interrupted tests
        leave the contents undefined (interface 7.4, 8.5).
-     - Wrapper assertions and the memory models' data-sheet assertion in
-       every run and every gate-level run.
+     - Wrapper assertions in every run on the RTL, and the memory models'
+       data-sheet check in every run on the RTL and on both netlists.
    * - M3
      - The functional memory inputs and the nets that drive them are
        tested by nothing in production: scan holds the memories off and
