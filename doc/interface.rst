@@ -739,29 +739,29 @@ outcome, so the ring node's view is ``busy`` until the status shows it.
 All six memories are tested in lock step, one access a cycle, through their
 test ports. For the ramp memory only bits 15:0 exist. A test runs the
 elements of the table below in order. In the table ``w X`` writes X with every
-bit enabled unless a mask is given, ``r X`` reads and compares with X, an
-arrow gives the address order (up from 0 to 255, down from 255 to 0), and
-``D`` is the background.
+bit enabled unless a mask is given, ``r X`` reads and compares with X, up
+and down give the address order (0 to 255, 255 to 0), and ``D`` is the
+background.
 
 .. table:: Test elements
 
-   =====  =======================================  ===========  ========
-   phase  element                                  background   accesses
-   =====  =======================================  ===========  ========
-   1      up (w D)                                 solid        256
-   1      up (r D, w ~D)                           solid        512
-   1      up (r ~D, w D)                           solid        512
-   1      down (r D, w ~D)                         solid        512
-   1      down (r ~D, w D)                         solid        512
-   1      up (r D)                                 solid        256
-   2      as phase 1                               checkerboard 2,560
-   3      up (w 0)                                 none         256
-   3      up (w 1 mask A, r A)                     none         512
-   3      up (w 0 mask ~A, r A)                    none         512
-   3      up (w 1 mask ~A, r 1)                    none         512
-   3      up (w 0 mask A, r ~A)                    none         512
-   3      up (w 1 mask ~A, r ~A)                   none         512
-   =====  =======================================  ===========  ========
+   =====  =======================================  ============  ========
+   phase  element                                  background    accesses
+   =====  =======================================  ============  ========
+   1      up (w D)                                 solid         256
+   1      up (r D, w ~D)                           solid         512
+   1      up (r ~D, w D)                           solid         512
+   1      down (r D, w ~D)                         solid         512
+   1      down (r ~D, w D)                         solid         512
+   1      up (r D)                                 solid         256
+   2      as phase 1                               checkerboard  2,560
+   3      up (w 0)                                 none          256
+   3      up (w 1 mask A, r A)                     none          512
+   3      up (w 0 mask ~A, r A)                    none          512
+   3      up (w 1 mask ~A, r 1)                    none          512
+   3      up (w 0 mask A, r ~A)                    none          512
+   3      up (w 1 mask ~A, r ~A)                   none          512
+   =====  =======================================  ============  ========
 
 Phases 1 and 2 are the March C- algorithm on two backgrounds. The solid
 background D is 0 at every address. The checkerboard D is 0x55555555 at even
