@@ -1,0 +1,685 @@
+# ============================================================================
+# eco.tcl : functional ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+
+foreach name {ECO_START ECO_CHANGES} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FLOW-FAIL: eco needs $name"
+    exit 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Start database
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_START)
+set db    [ord::get_db]
+set block [ord::get_db_block]
+foreach file [concat [list $sdc_file] [split [string trim [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : ""}]]]] {
+  if {$file ne ""} {
+    read_checked_sdc $file
+  }
+}
+set_corner_rc
+run_hook estimates
+set_dont_use $dont_use_cells
+
+# Slack of the start on its own extracted parasitics
+foreach {corner scale} $rc_capacitance_scale {
+  read_spef -corner $corner [file rootname $::env(ECO_START)]_$corner.spef
+}
+report_corner_slack $report_dir/eco_start_slack.txt
+puts [exec cat $report_dir/eco_start_slack.txt]
+
+# Every cell of the start keeps its place. Fill cells are taken out and
+# put back once the new cells stand.
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Netlist changes
+# ----------------------------------------------------------------------------
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A net of the change list: one made here, the net on a pin of a start
+# cell, or an input port behind its pin buffer
+proc eco_net {spec} {
+  set name [string range $spec [expr {[string first : $spec] + 1}] end]
+  switch -glob -- $spec {
+    eco:* {
+      set net [$::block findNet eco$name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block eco$name]
+        lappend ::touched_nets $net
+      }
+      return $net
+    }
+    pin:* {
+      set slash [string last / $name]
+      set inst  [find_inst [string range $name 0 [expr {$slash - 1}]]]
+      set net   [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL"} {
+        flow_error "eco: $name drives no net"
+      }
+      return $net
+    }
+    port:* {
+      set net [[$::block findBTerm $name] getNet]
+      set loads [loads_of $net]
+      if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[[$buffer getMaster] getName] in $::port_buffers} {
+          return [[driver_of_inst $buffer] getNet]
+        }
+      }
+      return $net
+    }
+  }
+  flow_error "eco: net $spec has no known kind"
+  return NULL
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  flow_error "eco: [$inst getName] drives nothing"
+}
+
+set port_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set touched_nets {}
+set new_cells {}
+set clock_pins {}
+set lost_loads {}
+
+set handle [open $::env(ECO_CHANGES)]
+foreach line [split [read $handle] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [split $line \t]
+  switch -exact -- [lindex $fields 0] {
+    cell {
+      lassign $fields - name master_name
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        flow_error "eco: no cell $master_name"
+        continue
+      }
+      lappend new_cells [odb::dbInst_create $block $master $name]
+    }
+    connect {
+      lassign $fields - name pin spec
+      set iterm [[find_inst $name] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        flow_error "eco: $name has no pin $pin"
+        continue
+      }
+      # Clock pins of new cells join the tree once they are placed
+      if {[string match port:* $spec] && [string range $spec 5 end] in [list $core_clock_port $ring_clock_port]} {
+        lappend clock_pins $iterm
+        continue
+      }
+      set net [eco_net $spec]
+      set before [$iterm getNet]
+      if {$before ne "NULL"} {
+        if {$before eq $net} {
+          continue
+        }
+        $iterm disconnect
+        lappend lost_loads [list [$before getName] $iterm]
+        lappend touched_nets $before
+      }
+      $iterm connect $net
+      lappend touched_nets $net
+    }
+    default {
+      flow_error "eco: change '$line' is not understood"
+    }
+  }
+}
+close $handle
+puts "eco: [llength $new_cells] new cells, [llength $lost_loads] pins moved, [llength $clock_pins] clock pins to join"
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+
+# A start cell whose outputs lost every load is removed, and so is its
+# own driver once that has no other load.
+set removed_cells {}
+set removed_nets [dict create]
+
+proc sweep_dead {candidates} {
+  upvar #0 removed_cells removed_cells removed_nets removed_nets touched_nets touched_nets
+while {[llength $candidates] > 0} {
+  set net [lindex $candidates 0]
+  set candidates [lrange $candidates 1 end]
+  if {[catch {$net getName}] || [llength [loads_of $net]] > 0 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq {}} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst isBlock] || [[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set input [$iterm getNet]
+    if {$input ne "NULL" && ![$iterm isOutputSignal] && [$input getSigType] ni {POWER GROUND}} {
+      lappend candidates $input
+      lappend touched_nets $input
+      dict set removed_nets [$net getName] [$input getName]
+    }
+  }
+  lappend removed_cells "[$inst getName] [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+}
+
+set candidates {}
+foreach pair $lost_loads {
+  lappend candidates [$block findNet [lindex $pair 0]]
+}
+sweep_dead $candidates
+set touched_nets [lsort -unique [lmap net $touched_nets {expr {[catch {$net getName}] ? [continue] : $net}}]]
+puts "eco: [llength $removed_cells] dead cells removed"
+foreach cell $removed_cells {
+  puts "  removed $cell"
+}
+
+# ----------------------------------------------------------------------------
+# Places of the new cells
+# ----------------------------------------------------------------------------
+
+# A new cell starts at the middle of the placed cells on its nets, counted
+# over nets of at most 64 pins, and a cell with none such takes the place
+# of its neighbours in the change list on a second pass.
+proc place_near {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$cell getLocation] cx cy
+      incr x $cx
+      incr y $cy
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return 0
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $new_cells {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      place_near $inst
+    }
+  }
+}
+foreach inst $new_cells {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    flow_error "eco: [$inst getName] has no placed neighbour"
+  }
+}
+
+proc legalize_new_cells {} {
+  foreach name [dict keys $::start_cells] {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] in {PLACED FIRM}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $::start_cells {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+legalize_new_cells
+
+# ----------------------------------------------------------------------------
+# Clocks of the new cells
+# ----------------------------------------------------------------------------
+
+# A clock gate takes the leaf net that clocked most of its registers before,
+# or the net above it where that leaf's buffer was removed, and a new
+# register the leaf net of the nearest start register.
+# Nets of a clock's own tree: from its port through buffers and inverters,
+# never through a clock gate
+proc tree_nets {port} {
+  set found [dict create]
+  set queue [list [[$::block findBTerm $port] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [loads_of $net] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend queue [[driver_of_inst [$iterm getInst]] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc nearest_clock_net {inst} {
+  set tree [tree_nets $::core_clock_port]
+  lassign [$inst getLocation] x y
+  set best {}
+  set distance -1
+  foreach other [$::block getInsts] {
+    if {![string match sg13g2_*df* [[$other getMaster] getName]]} {
+      continue
+    }
+    set pin [$other findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![dict exists $tree [[$pin getNet] getName]]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set d [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$distance < 0 || $d < $distance} {
+      set distance $d
+      set best [$pin getNet]
+    }
+  }
+  return $best
+}
+
+set gated_nets {}
+foreach iterm $clock_pins {
+  set inst [$iterm getInst]
+  set net {}
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    set gated [[driver_of_inst $inst] getNet]
+    lappend gated_nets $gated
+    set votes [dict create]
+    foreach pair $lost_loads {
+      lassign $pair before moved
+      while {[dict exists $removed_nets $before]} {
+        set before [dict get $removed_nets $before]
+      }
+      if {[$moved getNet] eq $gated} {
+        dict incr votes $before
+      }
+    }
+    set most 0
+    dict for {name count} $votes {
+      set candidate [$block findNet $name]
+      if {$count > $most && $candidate ne "NULL"} {
+        set most $count
+        set net $candidate
+      }
+    }
+  }
+  if {$net eq {}} {
+    set net [nearest_clock_net $inst]
+  }
+  if {$net eq {}} {
+    flow_error "eco: no clock net for [$inst getName]"
+    continue
+  }
+  $iterm connect $net
+  lappend touched_nets $net
+  puts "eco: [$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+}
+
+# Trees below the new clock gates, balanced against the rest of the tree
+if {[llength $gated_nets] > 0} {
+  set_cts_config -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -apply_ndr none
+  set before [llength [$block getInsts]]
+  clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -max_sink_slew $cts_max_sink_slew
+  set_propagated_clock [all_clocks]
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+      lappend new_cells $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend touched_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - $before}] clock buffers below the new gates"
+  legalize_new_cells
+}
+
+# Each new gate and its tree add a clock gate and a level or two of
+# buffers behind the leaf that it replaces, so its registers would be
+# clocked late and take hold buffers on every path from an ungated
+# register. The gate is moved up its branch of the tree to the net whose
+# arrival is earlier by that lateness, at the slow corner.
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 5 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    flow_error "eco: no clock arrival at [get_full_name $pin]"
+    return 0.0
+  }
+  return $late
+}
+
+# The clock gate above a net, through the buffers of its tree
+proc gate_of {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq {}} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[input_of $inst] getNet]
+  }
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  flow_error "eco: [$inst getName] has no input"
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_arrival $pin]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+if {[llength $gated_nets] > 0} {
+  estimate_parasitics -placement
+  set register_pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {![is_macro_pin [get_full_name $pin]]} {
+      lappend register_pins $pin
+    }
+  }
+  set target [mean_arrival $register_pins]
+  puts [format "eco: mean register clock arrival %.3f ns (slow)" $target]
+  foreach gated $gated_nets {
+    set gate [[driver_of $gated] getInst]
+    set clock_pin [$gate findITerm CLK]
+    set own {}
+    foreach pair $lost_loads {
+      set moved [lindex $pair 1]
+      if {[gate_of [$moved getNet]] eq $gate} {
+        lappend own [get_pins [string map {\\ ""} "[[$moved getInst] getName]/[[$moved getMTerm] getName]"]]
+      }
+    }
+    set lateness [expr {[mean_arrival $own] - $target}]
+    set gate_pin [get_pins [string map {\\ ""} "[$gate getName]/CLK"]]
+    set wanted [expr {[late_arrival $gate_pin] - $lateness}]
+    set tap [$clock_pin getNet]
+    set best $tap
+    set best_error [expr {abs([late_arrival $gate_pin] - $wanted)}]
+    while {1} {
+      set driver [driver_of $tap]
+      if {$driver eq {}} {
+        break
+      }
+      set buffer [$driver getInst]
+      set master [[$buffer getMaster] getName]
+      if {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set input_pin [input_of $buffer]
+      set tap [$input_pin getNet]
+      set arrival [late_arrival [get_pins [string map {\\ ""} "[$buffer getName]/[[$input_pin getMTerm] getName]"]]]
+      if {abs($arrival - $wanted) < $best_error} {
+        set best $tap
+        set best_error [expr {abs($arrival - $wanted)}]
+      }
+    }
+    puts [format "eco: %s registers late by %.3f ns, clock taken from %s" [$gate getName] $lateness [$best getName]]
+    if {$best ne [$clock_pin getNet]} {
+      set old [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $best
+      lappend touched_nets $old $best
+      sweep_dead [list $old]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routes of the changed nets
+# ----------------------------------------------------------------------------
+
+proc reroute_touched {} {
+  set nets {}
+  foreach net $::touched_nets {
+    if {[catch {$net getName}]} {
+      continue
+    }
+    lappend nets $net
+  }
+  foreach inst $::new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_connect
+  global_route -end_incremental
+}
+
+reroute_touched
+
+# ----------------------------------------------------------------------------
+# Repair of the new paths
+# ----------------------------------------------------------------------------
+
+# Start cells keep their size, so that none of them has to move.
+estimate_parasitics -global_routing
+report_corner_slack $report_dir/eco_placed_slack.txt
+puts [exec cat $report_dir/eco_placed_slack.txt]
+
+set start_insts {}
+dict for {name status} $start_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend start_insts $name
+  }
+}
+set_dont_touch [get_cells $start_insts]
+
+# Design rules are repaired on the new and changed nets only. The repair
+# otherwise buffers hundreds of start nets that meet every limit, for
+# crosstalk that no limit asks for.
+global_route -start_incremental
+set before [llength [$block getInsts]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+puts [exec cat $report_dir/eco_electrical.txt]
+set changed_nets [dict create]
+foreach net $touched_nets {
+  if {![catch {$net getName} name]} {
+    dict set changed_nets $name 1
+  }
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set changed_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set start_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $changed_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    lappend start_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $start_nets]
+repair_design
+unset_dont_touch [get_nets $start_nets]
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+    lappend new_cells $inst
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $before}] repair cells"
+legalize_new_cells
+set touched_nets {}
+reroute_touched
+unset_dont_touch [get_cells $start_insts]
+
+estimate_parasitics -global_routing
+report_corner_slack $report_dir/eco_repair_slack.txt
+puts [exec cat $report_dir/eco_repair_slack.txt]
+
+# ----------------------------------------------------------------------------
+# Detailed route, antennas and fill
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock Metal4-Metal5
+detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
+set violations [detailed_route_violations $report_dir/eco_route_drc.rpt]
+puts "router violations: $violations"
+if {$violations > 0} {
+  flow_error "the ECO's detailed route left $violations violations (see $report_dir/eco_route_drc.rpt)"
+}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+drt::check_drc -output_file $report_dir/final_drc.rpt
+set violations [detailed_route_violations $report_dir/final_drc.rpt]
+puts "router violations after fill: $violations"
+if {$violations != 0} {
+  flow_error "the filled layout holds $violations router violations (see $report_dir/final_drc.rpt)"
+}
+set antennas [check_antennas -report_file $report_dir/final_antenna.txt]
+puts "antenna violations: $antennas"
+if {$antennas > 0} {
+  flow_error "the filled layout holds $antennas antenna violations"
+}
+check_clock_structure
+check_macros
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Final views, written before any extraction
+# ----------------------------------------------------------------------------
+
+set handle [open $report_dir/eco_cells.txt w]
+puts $handle "new cells [llength $new_cells]"
+foreach inst $new_cells {
+  if {![catch {$inst getName} name]} {
+    puts $handle "added $name [[$inst getMaster] getName]"
+  }
+}
+foreach cell $removed_cells {
+  puts $handle "removed $cell"
+}
+close $handle
+
+save_stage 9_final 1
+write_verilog -remove_cells $fill_cells $build_dir/9_final.v
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/9_final.spef
+foreach {corner scale} $rc_capacitance_scale {
+  set spef $build_dir/9_final_$corner.spef
+  scale_spef_capacitance $build_dir/9_final.spef $spef $scale
+  read_spef -corner $corner $spef
+}
+
+report_corner_slack $report_dir/final_slack.txt
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/final_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.txt
+report_design_area > $report_dir/final_area.txt
+puts [exec cat $report_dir/final_slack.txt]
+puts [exec cat $report_dir/final_area.txt]
+if {[report_clock_sinks $report_dir/final_sinks.txt]} {
+  flow_error "clock tree misses its insertion, skew or macro limits (see $report_dir/final_sinks.txt)"
+}
+puts [exec cat $report_dir/final_sinks.txt]
+check_timing_setup eco
+
+finish_stage eco
