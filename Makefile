@@ -149,8 +149,11 @@ equivalence: $(FLOW)/5_place.v $(FLOW)/1_synth.v
 early: $(FLOW)/5_place.def
 	signoff run signoff/$(DESIGN).toml --early $(FLOW)/5_place.def --out $(BUILD)/signoff_early
 
-check-floorplan: $(FLOW)/5_place.def $(FLOW)/4_pdn.def
-	START_DEF=$(FLOW)/4_pdn.def PLACED_DEF=$(FLOW)/5_place.def \
+FLOORPLAN_START  ?= $(FLOW)/4_pdn.def
+FLOORPLAN_PLACED ?= $(FLOW)/5_place.def
+
+check-floorplan: $(FLOORPLAN_PLACED) $(FLOORPLAN_START)
+	START_DEF=$(FLOORPLAN_START) PLACED_DEF=$(FLOORPLAN_PLACED) \
 	  $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/logs/check_floorplan.log
 	grep -q "^CHECK PASS" $(FLOW)/logs/check_floorplan.log
 
@@ -533,3 +536,94 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 	   END {if (NR != 2 || d1 > 0.005 || d1 < -0.005 || d2 > 0.005 || d2 < -0.005) \
 	   {print "SDC FAIL: the resolved and the project constraints differ in slack"; exit 1}}'
 	cp $(VIEW_RUN)/constraints.sdc $@
+
+# ============================================================================
+# ECO on the routed database
+# ============================================================================
+
+# The frozen release's RTL, constraints and stage scripts build the start
+# database above, unchanged. The ECO patches a copy of the RTL, synthesizes
+# the copy, and changes the start database by script. Its layout then takes
+# the same checks and views in a build folder of its own.
+.PHONY: eco eco-rtl eco-synth eco-equivalence eco-checks eco-views eco-signoff
+
+ECO         := $(BUILD)/eco
+ECO_FLOW    := $(ECO)/flow
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(addprefix $(ECO)/src/,$(RTL_FILES))
+ECO_SDC     := constraints/ubr_engine_bist_select.sdc
+ECO_OUTPUTS := $(addprefix $(ECO_FLOW)/9_final.,odb def v spef gds)
+
+$(ECO_RTL) &: $(RTL_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO)/src
+	mkdir -p $(ECO)/src
+	cp -r rtl $(ECO)/src/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO)/src < $$patch || exit 1; done
+	touch $(ECO_RTL)
+
+eco-rtl: $(ECO_RTL)
+
+$(ECO_FLOW):
+	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+
+# Synthesis of the patched copy is the netlist that the ECO's layout is
+# proved equal to.
+$(ECO_FLOW)/1_synth.v: FLOW = $(ECO_FLOW)
+$(ECO_FLOW)/1_synth.v: RTL_FILES = $(ECO_RTL)
+$(ECO_FLOW)/1_synth.v: $(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl | $(ECO_FLOW)
+	$(call synthesis,$@)
+
+eco-synth: $(ECO_FLOW)/1_synth.v
+
+$(ECO_FLOW)/changes.tsv: $(ECO_FLOW)/1_synth.v $(FLOW)/9_final.v scripts/eco_changes.py
+	$(PYTHON) scripts/eco_changes.py $< $(FLOW)/9_final.v $@ $(SLOW_LIBS) > $(ECO_FLOW)/logs/eco_changes.log 2>&1; \
+	  head -1 $(ECO_FLOW)/logs/eco_changes.log; tail -1 $(ECO_FLOW)/logs/eco_changes.log
+	grep -q "^ECO CHANGES PASS" $(ECO_FLOW)/logs/eco_changes.log
+
+$(ECO_FLOW)/9_final.odb $(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v $(ECO_FLOW)/9_final.spef &: \
+    $(ECO_FLOW)/changes.tsv $(FLOW)/9_final.odb $(FLOW)/9_final.spef flow/eco.tcl $(STAGE_COMMON) $(ECO_SDC)
+	ECO_START=$(FLOW)/9_final.odb ECO_CHANGES=$(ECO_FLOW)/changes.tsv ECO_SDC="$(ECO_SDC)" FLOW_DIR=$(ECO_FLOW) \
+	  $(LAYOUT_CMD) -log $(ECO_FLOW)/logs/eco.log flow/eco.tcl
+
+$(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.def flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py $< $@ 2>&1 | tee $(ECO_FLOW)/logs/gds.log
+	grep -q "^GDS PASS" $(ECO_FLOW)/logs/gds.log
+
+eco: $(ECO_FLOW)/9_final.gds
+
+# The ECO's layout in the checks above. Make takes its final files as
+# built, so that no stage of the flow runs in the ECO's folder. The start's
+# floorplan and scan chain record hold, because the ECO keeps both.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" \
+  FLOORPLAN_START=$(FLOW)/4_pdn.def FLOORPLAN_PLACED=$(ECO_FLOW)/9_final.def \
+  SCAN_REPORT=$(FLOW)/reports/scan_chains.txt $(addprefix -o ,$(ECO_OUTPUTS))
+
+eco-checks: $(ECO_OUTPUTS) $(FLOW)/4_pdn.def $(ECO_RTL)
+	$(ECO_MAKE) -k checks report-test-inputs
+
+eco-views: $(ECO_OUTPUTS)
+	$(ECO_MAKE) views
+
+# Equivalence of the ECO's netlist with the patched RTL
+eco-equivalence: $(ECO_FLOW)/9_final.v $(ECO_FLOW)/1_synth.v
+	$(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" -o $(ECO_FLOW)/9_final.v \
+	  -o $(ECO_FLOW)/1_synth.v ECO_EQUIVALENCE=1 equivalence-final
+
+equivalence-final: $(FLOW)/9_final.v $(FLOW)/1_synth.v
+	$(call equivalence_check,$(FLOW)/9_final.v)
+
+ECO_SIGNOFF := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES signoff run signoff/$(DESIGN)_eco.toml
+
+eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
+	status=0; \
+	if [ ! -f $(ECO)/checks/em/signoff/ir/VDD.current.csv ]; then \
+	  $(ECO_SIGNOFF) --only power,ir --out $(ECO)/signoff_full && \
+	  $(ECO_MAKE) check-em || status=1; \
+	fi; \
+	$(ECO_SIGNOFF) --out $(ECO)/signoff_full $(SIGNOFF_ARGS) || status=1; \
+	$(ECO_MAKE) -k checks report-test-inputs || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	exit $$status
+
+$(ECO)/views/SHA256SUMS: $(ECO_OUTPUTS)
+	$(ECO_MAKE) views
