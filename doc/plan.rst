@@ -339,6 +339,64 @@ reads, which synthesis removed before and keeps now because the compare
 reads them. Cells after scan grow from 506,243 to 538,088 um2, which fills
 the frozen core to 54.08% at placement start (7.1).
 
+3.3 Clock gates of the memory test
+----------------------------------
+
+In release 1.1 every register of the memory test was clocked on every
+cycle, although the test is idle in functional use, and workload power rose
+from 21.48 to 24.47 mW. Release 1.2 removes that cost by an ECO on the
+routed 1.1 database (7.5). Each group of test registers is clocked through
+its own ``ubr_clock_gate`` (``sg13g2_slgcp_1``), whose enable is high only
+in the cycles in which a register of the group can change. The gates and
+their enables are given in the table below.
+
+.. table:: Clock gates of release 1.2
+
+   ======================  ==========================  =========  ===========================================
+   gate                    registers                   count      enable
+   ======================  ==========================  =========  ===========================================
+   ``u_mbist.u_gate``      sequencer, broadcast,       95         ``running | request | ~srst_n | scan_mode``
+                           compare pipelines, results
+   ``u_*.u_test_gate``     test slice of each wrapper  6 x 25     ``test_active | ~srst_n | scan_mode``
+   ``u_*.u_address_gate``  ``pin_addr``                6 x 8      ``read_en | write_en``
+   ``u_*.u_data_gate``     ``pin_data``                5 x 32,    ``write_en``
+                                                       1 x 16
+   ======================  ==========================  =========  ===========================================
+
+``request`` is a start by pin or by ``MBIST_CTRL`` as the controller sees
+it (8.2), and ``running`` is high from S + 1 to the end of the test. The
+new register ``test_active`` in the controller is ``take | running`` of the
+cycle before, so each slice is clocked from S + 2, the cycle after the
+controller's first broadcast, to the cycle after the controller returns to
+idle, and captures the idle broadcast and a cleared compare flag there. A
+change of ``scan_mode`` or a core reset during a test reaches every gated
+register through the ``scan_mode`` and ``~srst_n`` terms, so the
+synchronous resets of both the controller and the slices apply as before.
+Outside a test the slices keep the last broadcast. The macros ignore their
+test inputs while ``A_BIST_EN`` is low, which the slice's
+``test_select_pin`` holds low from the end of every test.
+
+The wrappers' address and write data registers feed the macros only on an
+access. The address register is clocked only in a cycle with a read or
+write request, and the write data register only with a write request, so
+the macro sees the same address and data on every access as before. A read
+that wins over a write in the same cycle (3.1) loads the read address and
+leaves the data register with the write data, which the macro does not
+read.
+
+The start registers of the controller (``start_sample``,
+``start_previous`` and ``write_request``), ``test_active``, the pins
+``mbist_done`` and ``mbist_fail``, each wrapper's ``pin_read``,
+``pin_write`` and read-capture registers, and every functional register stay
+on the ungated clock. No register is added to or taken from a scan chain:
+the chains of release 1.1 keep their flops in their order. Each gate's test
+enable is ``scan_en``, so every gated flop shifts, and in capture the
+controller and the slices are enabled by ``scan_mode``. The address and
+data registers capture only with a request, as functional gated registers
+do elsewhere in the block. The test's results, its length and every cycle
+count of interface 8 are unchanged: ``mbist_done`` rises at S + 7,944 in the
+RTL, as in release 1.1.
+
 4 Timing budgets
 ================
 
@@ -778,3 +836,33 @@ Metal5 is the only signal layer that crosses a macro, and it does so east to
 west. The coefficient buses (64 bits from each bank half), the history read
 muxes and the pre-adder fan-out are the densest routing, and they stay in the
 band between the bank macros.
+
+7.5 ECO of release 1.2
+----------------------
+
+Release 1.2 is made by an ECO on the routed database of release 1.1, which
+make rebuilds from the frozen RTL, constraints and stage scripts. The RTL
+change of 3.3 is a patch that make applies to a copy of the RTL, and the
+copy's synthesized netlist is the reference that the ECO's layout is
+proved equal to.
+
+The ECO stage compares that netlist with the routed one. Registers, macros
+and instantiated cells are paired by name, and the input pins of each pair
+are compared on 256 random patterns of their cones' registers and ports.
+New registers and gates are copied into the database with the cones of
+logic that drive them, from the nearest register, port or instantiated
+cell, and changed pins get new cones in the same way. A register whose
+clock now comes from a new gate is moved onto the gate's net. A start cell
+left without a load, such as a leaf buffer whose registers all moved to a
+gate, is removed.
+
+Every start cell keeps its place. The new cells start at the middle of the
+cells they connect to and are legalized with all start cells locked. A tree
+is built below each new gate, and the gate is then hung on the branch of
+the start tree that clocked its registers, at the level whose arrival makes
+up for the gate and its tree, so the gated registers keep the block's skew
+and need no hold buffers. Design rules are repaired on the new and changed
+nets only, hold at 0.1 ns as in the flow, and the changed nets are routed
+again incrementally before fill and the GDS. The ECO has its own sign-off
+configuration, which keeps the ports, pins, pin order, outline and
+placement of the start.
