@@ -545,7 +545,7 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # database above, unchanged. The ECO patches a copy of the RTL, synthesizes
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
-.PHONY: eco eco-rtl eco-synth eco-equivalence eco-checks eco-views eco-signoff
+.PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -600,6 +600,14 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" \
 
 eco-checks: $(ECO_OUTPUTS) $(FLOW)/4_pdn.def $(ECO_RTL)
 	$(ECO_MAKE) -k checks report-test-inputs
+
+# Any one target of the checks on the ECO's layout, as the planted faults
+# run them. ECO_KEEP names built files that a fault has damaged, which make
+# must take as they are.
+ECO_KEEP ?=
+
+on-eco-%: $(ECO_RTL)
+	$(ECO_MAKE) $(addprefix -o ,$(ECO_KEEP)) $*
 
 eco-views: $(ECO_OUTPUTS)
 	$(ECO_MAKE) views

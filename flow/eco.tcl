@@ -459,60 +459,110 @@ proc mean_arrival {pins} {
   return [expr {$sum / max(1, [llength $pins])}]
 }
 
+# The target is the mean arrival of the registers that stay on the start
+# tree. A gate is hung higher up its branch while that brings its
+# registers nearer to it, through a buffer placed beside the driver of the
+# net it takes, only on a net with room under the fanout limit. Without the
+# buffer the long wire down to the gate loads every branch of that net and
+# made a macro's leaf 0.16 ns late.
+proc load_count {net} {
+  return [llength [loads_of $net]]
+}
+
 if {[llength $gated_nets] > 0} {
   estimate_parasitics -placement
+  set moved_pins [dict create]
+  foreach pair $lost_loads {
+    set moved [lindex $pair 1]
+    dict set moved_pins "[[$moved getInst] getName]/[[$moved getMTerm] getName]" $moved
+  }
   set register_pins {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {![is_macro_pin [get_full_name $pin]]} {
+    set name [string map {\\ ""} [get_full_name $pin]]
+    if {![is_macro_pin $name] && ![dict exists $moved_pins $name]} {
       lappend register_pins $pin
     }
   }
   set target [mean_arrival $register_pins]
-  puts [format "eco: mean register clock arrival %.3f ns (slow)" $target]
+  set tap_buffer_cell sg13g2_buf_4
+  set tap_buffer_delay 0.12
+  puts [format "eco: mean clock arrival of the ungated registers %.3f ns (slow)" $target]
   foreach gated $gated_nets {
     set gate [[driver_of $gated] getInst]
     set clock_pin [$gate findITerm CLK]
     set own {}
-    foreach pair $lost_loads {
-      set moved [lindex $pair 1]
+    dict for {name moved} $moved_pins {
       if {[gate_of [$moved getNet]] eq $gate} {
-        lappend own [get_pins [string map {\\ ""} "[[$moved getInst] getName]/[[$moved getMTerm] getName]"]]
+        lappend own [get_pins $name]
       }
     }
-    set lateness [expr {[mean_arrival $own] - $target}]
     set gate_pin [get_pins [string map {\\ ""} "[$gate getName]/CLK"]]
-    set wanted [expr {[late_arrival $gate_pin] - $lateness}]
-    set tap [$clock_pin getNet]
-    set best $tap
-    set best_error [expr {abs([late_arrival $gate_pin] - $wanted)}]
-    while {1} {
-      set driver [driver_of $tap]
-      if {$driver eq {}} {
+    set tap_buffer {}
+    for {set step 0} {$step < 3} {incr step} {
+      set lateness [expr {[mean_arrival $own] - $target}]
+      if {abs($lateness) < 0.05} {
         break
       }
-      set buffer [$driver getInst]
-      set master [[$buffer getMaster] getName]
-      if {![string match sg13g2_buf_* $master]} {
+      if {$tap_buffer eq {}} {
+        set tap [$clock_pin getNet]
+        set arrival_now [late_arrival $gate_pin]
+      } else {
+        set tap [[input_of $tap_buffer] getNet]
+        set arrival_now [late_arrival [get_pins [string map {\\ ""} "[$tap_buffer getName]/A"]]]
+      }
+      set wanted [expr {$arrival_now - $lateness - ($tap_buffer eq {} ? $tap_buffer_delay : 0.0)}]
+      set best {}
+      set best_error [expr {abs($lateness)}]
+      set net $tap
+      while {1} {
+        set driver [driver_of $net]
+        if {$driver eq {} || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        set input_pin [input_of $buffer]
+        set net [$input_pin getNet]
+        set arrival [late_arrival [get_pins [string map {\\ ""} "[$buffer getName]/[[$input_pin getMTerm] getName]"]]]
+        if {abs($arrival - $wanted) < $best_error && [load_count $net] < $max_fanout} {
+          set best [list $net $buffer]
+          set best_error [expr {abs($arrival - $wanted)}]
+        }
+      }
+      if {$best eq {}} {
         break
       }
-      set input_pin [input_of $buffer]
-      set tap [$input_pin getNet]
-      set arrival [late_arrival [get_pins [string map {\\ ""} "[$buffer getName]/[[$input_pin getMTerm] getName]"]]]
-      if {abs($arrival - $wanted) < $best_error} {
-        set best $tap
-        set best_error [expr {abs($arrival - $wanted)}]
+      lassign $best net buffer
+      if {$tap_buffer eq {}} {
+        set tap_buffer [odb::dbInst_create $block [$db findMaster $tap_buffer_cell] "eco_clock_tap_[llength $new_cells]"]
+        set tap_net [odb::dbNet_create $block "eco_clock_tap_[llength $new_cells]"]
+        [driver_of_inst $tap_buffer] connect $tap_net
+        $clock_pin disconnect
+        $clock_pin connect $tap_net
+        lappend new_cells $tap_buffer
+        lappend touched_nets $tap_net $tap
+      } else {
+        [input_of $tap_buffer] disconnect
       }
+      [input_of $tap_buffer] connect $net
+      lassign [$buffer getLocation] x y
+      $tap_buffer setLocation $x $y
+      $tap_buffer setPlacementStatus PLACED
+      lappend touched_nets $net
+      sweep_dead [list $tap]
+      estimate_parasitics -placement
     }
-    puts [format "eco: %s registers late by %.3f ns, clock taken from %s" [$gate getName] $lateness [$best getName]]
-    if {$best ne [$clock_pin getNet]} {
-      set old [$clock_pin getNet]
-      $clock_pin disconnect
-      $clock_pin connect $best
-      lappend touched_nets $old $best
-      sweep_dead [list $old]
-    }
+    set source [expr {$tap_buffer eq {} ? [$clock_pin getNet] : [[input_of $tap_buffer] getNet]}]
+    puts [format "eco: %s registers late by %.3f ns, clock taken from %s" [$gate getName] \
+      [expr {[mean_arrival $own] - $target}] [$source getName]]
   }
 }
+
+legalize_new_cells
+
+# The gates' own trunk nets take the trunk rule and layers, as every trunk
+# net of the start does.
+source [file join [file dirname [info script]] .. grade clock_trunk.tcl]
+run_hook trunk_routing
 
 # ----------------------------------------------------------------------------
 # Routes of the changed nets
@@ -563,9 +613,10 @@ dict for {name status} $start_cells {
 }
 set_dont_touch [get_cells $start_insts]
 
-# Design rules are repaired on the new and changed nets only. The repair
-# otherwise buffers hundreds of start nets that meet every limit, for
-# crosstalk that no limit asks for.
+# Design rules are repaired on the new and changed data nets only. The
+# repair otherwise buffers hundreds of start nets that meet every limit,
+# for crosstalk that no limit asks for, and puts buffers into clock nets
+# ahead of the macros.
 global_route -start_incremental
 set before [llength [$block getInsts]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
@@ -582,6 +633,10 @@ foreach inst $new_cells {
       dict set changed_nets [[$iterm getNet] getName] 1
     }
   }
+}
+set clock_nets [clock_tree_nets $clock_ports]
+foreach net [concat [dict get $clock_nets trunk] [dict get $clock_nets leaf]] {
+  dict unset changed_nets [$net getName]
 }
 set start_nets {}
 foreach net [$block getNets] {

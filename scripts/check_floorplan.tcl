@@ -332,8 +332,11 @@ result [expr {[llength $grid_layers] > 0 && [llength $stray] == 0}] grid_layers 
 # Scan chains
 # ----------------------------------------------------------------------------
 
+# Delay cells of hold repair count as buffers, so that a routed layout's
+# chains are traced too.
 proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
 }
 
 proc is_scan_flop {inst} {
@@ -380,7 +383,7 @@ proc loads_behind {net} {
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT" || [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
         continue
       }
       if {[is_buffer $inst]} {

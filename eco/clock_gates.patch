@@ -1,15 +1,7 @@
 diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
 --- a/rtl/ubr_engine.sv
 +++ b/rtl/ubr_engine.sv
-@@ -94,6 +94,7 @@
-   logic [7:0]  table_addr;
-   logic [31:0] table_data;
- 
-+  logic        test_active;
-   logic        test_select;
-   logic        test_hold;
-   logic        test_read;
-@@ -110,12 +111,14 @@
+@@ -110,6 +110,7 @@
      .clk        (core_clk),
      .srst_n     (core_srst_n),
      .scan_mode  (scan_mode),
@@ -17,14 +9,7 @@ diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
      .read_en    (nco_read),
      .read_addr  (nco_read_addr),
      .write_en   (nco_write),
-     .write_addr (table_addr),
-     .write_data (table_data),
-     .read_data  (nco_data),
-+    .test_active   (test_active),
-     .test_select   (test_select),
-     .test_hold     (test_hold),
-     .test_read     (test_read),
-@@ -133,12 +136,14 @@
+@@ -133,6 +134,7 @@
      .clk        (core_clk),
      .srst_n     (core_srst_n),
      .scan_mode  (scan_mode),
@@ -32,14 +17,7 @@ diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
      .read_en    (coef_read[0]),
      .read_addr  (coef_read_addr),
      .write_en   (coef_write_lo[0]),
-     .write_addr (table_addr),
-     .write_data (table_data),
-     .read_data  (coef_data_lo[0]),
-+    .test_active   (test_active),
-     .test_select   (test_select),
-     .test_hold     (test_hold),
-     .test_read     (test_read),
-@@ -156,12 +161,14 @@
+@@ -156,6 +158,7 @@
      .clk        (core_clk),
      .srst_n     (core_srst_n),
      .scan_mode  (scan_mode),
@@ -47,14 +25,7 @@ diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
      .read_en    (coef_read[0]),
      .read_addr  (coef_read_addr),
      .write_en   (coef_write_hi[0]),
-     .write_addr (table_addr),
-     .write_data (table_data),
-     .read_data  (coef_data_hi[0]),
-+    .test_active   (test_active),
-     .test_select   (test_select),
-     .test_hold     (test_hold),
-     .test_read     (test_read),
-@@ -179,12 +186,14 @@
+@@ -179,6 +182,7 @@
      .clk        (core_clk),
      .srst_n     (core_srst_n),
      .scan_mode  (scan_mode),
@@ -62,14 +33,7 @@ diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
      .read_en    (coef_read[1]),
      .read_addr  (coef_read_addr),
      .write_en   (coef_write_lo[1]),
-     .write_addr (table_addr),
-     .write_data (table_data),
-     .read_data  (coef_data_lo[1]),
-+    .test_active   (test_active),
-     .test_select   (test_select),
-     .test_hold     (test_hold),
-     .test_read     (test_read),
-@@ -202,12 +211,14 @@
+@@ -202,6 +206,7 @@
      .clk        (core_clk),
      .srst_n     (core_srst_n),
      .scan_mode  (scan_mode),
@@ -77,14 +41,7 @@ diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
      .read_en    (coef_read[1]),
      .read_addr  (coef_read_addr),
      .write_en   (coef_write_hi[1]),
-     .write_addr (table_addr),
-     .write_data (table_data),
-     .read_data  (coef_data_hi[1]),
-+    .test_active   (test_active),
-     .test_select   (test_select),
-     .test_hold     (test_hold),
-     .test_read     (test_read),
-@@ -225,12 +236,14 @@
+@@ -225,6 +230,7 @@
      .clk        (core_clk),
      .srst_n     (core_srst_n),
      .scan_mode  (scan_mode),
@@ -92,14 +49,7 @@ diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
      .read_en    (ramp_read),
      .read_addr  (ramp_read_addr),
      .write_en   (ramp_write),
-     .write_addr (table_addr),
-     .write_data (table_data[15:0]),
-     .read_data  (ramp_data),
-+    .test_active   (test_active),
-     .test_select   (test_select),
-     .test_hold     (test_hold),
-     .test_read     (test_read),
-@@ -355,12 +368,14 @@
+@@ -355,6 +361,7 @@
      .clk              (core_clk),
      .srst_n           (core_srst_n),
      .scan_mode        (scan_mode),
@@ -107,13 +57,6 @@ diff -ruN a/rtl/ubr_engine.sv b/rtl/ubr_engine.sv
      .mbist_start      (mbist_start),
      .test_request     (test_request),
      .enabled          (enabled),
-     .drained          (drained),
-     .fade_active      (fade_active),
-     .test_hold_writes (test_hold_writes),
-+    .test_active      (test_active),
-     .test_select      (test_select),
-     .test_hold        (test_hold),
-     .test_read        (test_read),
 diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
 --- a/rtl/ubr_mbist.sv
 +++ b/rtl/ubr_mbist.sv
@@ -125,15 +68,7 @@ diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
  
    // Requests
    input  logic                         mbist_start,
-@@ -20,6 +21,7 @@
-   output logic                         test_hold_writes,
- 
-   // Broadcast to the memory wrappers
-+  output logic                         test_active,
-   output logic                         test_select,
-   output logic                         test_hold,
-   output logic                         test_read,
-@@ -114,6 +116,32 @@
+@@ -114,6 +115,23 @@
    assign test_hold_writes = running || take;
  
    // ==========================================================================
@@ -141,32 +76,23 @@ diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
 +  // ==========================================================================
 +
 +  // Every register below the request inputs is clocked only while a test
-+  // runs, on a request, and in reset and test mode, which are the only
-+  // cycles in which any of them changes. The wrappers' test registers are
-+  // clocked from the cycle after a test is taken until the cycle after it
-+  // ends, one cycle behind the broadcast registers that they follow.
++  // runs, on a request, in reset, and while scan_mode clears a done flag,
++  // which are the only cycles in which any of them changes. scan_mode does
++  // not open the gate otherwise, so that scan capture tests the enable.
 +  logic sequence_clk;
 +
 +  ubr_clock_gate u_gate (
 +    .clk         (clk),
-+    .enable      (running | request | ~srst_n | scan_mode),
++    .enable      (running | request | ~srst_n | (scan_mode & done)),
 +    .test_enable (scan_en),
 +    .gated_clk   (sequence_clk)
 +  );
-+
-+  always_ff @(posedge clk) begin
-+    if (!srst_n) begin
-+      test_active <= 1'b0;
-+    end else begin
-+      test_active <= take || running;
-+    end
-+  end
 +
 +  // ==========================================================================
    // Sequencer
    // ==========================================================================
  
-@@ -133,7 +161,7 @@
+@@ -133,7 +151,7 @@
    assign last_op      = !pair || second;
    assign last_element = element == 3'd5;
  
@@ -175,7 +101,7 @@ diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
      if (!srst_n || scan_mode) begin
        state      <= SEQ_IDLE;
        background <= BACKGROUND_SOLID;
-@@ -246,7 +274,7 @@
+@@ -246,7 +264,7 @@
    assign select_next = take || state == SEQ_LEAD || access || (state == SEQ_TRAIL && count == TRAIL_SELECT);
    assign hold_next   = take || state == SEQ_LEAD || access || (state == SEQ_TRAIL && count <= TRAIL_HOLD);
  
@@ -184,7 +110,7 @@ diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
      if (!srst_n || scan_mode) begin
        test_select <= 1'b0;
        test_hold   <= 1'b0;
-@@ -260,7 +288,7 @@
+@@ -260,7 +278,7 @@
      end
    end
  
@@ -193,7 +119,7 @@ diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
      test_addr <= address;
      test_data <= access_value;
      test_mask <= access_mask;
-@@ -278,7 +306,7 @@
+@@ -278,7 +296,7 @@
    logic [1:0] expect_delayed [2];
    logic [7:0] addr_delayed   [4];
  
@@ -202,7 +128,7 @@ diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
      if (!srst_n || scan_mode) begin
        check_delayed <= '0;
      end else begin
-@@ -286,7 +314,7 @@
+@@ -286,7 +304,7 @@
      end
    end
  
@@ -211,7 +137,7 @@ diff -ruN a/rtl/ubr_mbist.sv b/rtl/ubr_mbist.sv
      expect_delayed[0] <= test_data;
      expect_delayed[1] <= expect_delayed[0];
      addr_delayed[0]   <= test_addr;
-@@ -323,7 +351,7 @@
+@@ -323,7 +341,7 @@
      end
    end
  
@@ -231,44 +157,63 @@ diff -ruN a/rtl/ubr_sram_256x16.sv b/rtl/ubr_sram_256x16.sv
    input  logic        read_en,
    input  logic [7:0]  read_addr,
    input  logic        write_en,
-@@ -13,6 +14,7 @@
-   input  logic [15:0] write_data,
-   output logic [15:0] read_data,
-   // Memory test
-+  input  logic        test_active,
-   input  logic        test_select,
-   input  logic        test_hold,
-   input  logic        test_read,
-@@ -54,6 +56,19 @@
+@@ -49,8 +50,31 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // The macro reads its address only on an access and its data only on a
++  // write, so the address register is clocked only on a request and the
++  // data register only on a write request.
++  logic address_clk;
++  logic data_clk;
++
++  ubr_clock_gate u_address_gate (
++    .clk         (clk),
++    .enable      (read_en | write_en),
++    .test_enable (scan_en),
++    .gated_clk   (address_clk)
++  );
++
++  ubr_clock_gate u_data_gate (
++    .clk         (clk),
++    .enable      (write_en),
++    .test_enable (scan_en),
++    .gated_clk   (data_clk)
++  );
++
++  always_ff @(posedge address_clk) begin
+     pin_addr <= read_en ? read_addr : write_addr;
++  end
++
++  always_ff @(posedge data_clk) begin
      pin_data <= write_data;
    end
  
-+  // Test clock
-+  // The test registers are clocked only from the first cycle of a test
-+  // until the cycle after its end, and in reset and test mode. Their
-+  // values in between are those of an idle test port.
-+  logic test_clk;
-+
-+  ubr_clock_gate u_test_gate (
-+    .clk         (clk),
-+    .enable      (test_active | ~srst_n | scan_mode),
-+    .test_enable (scan_en),
-+    .gated_clk   (test_clk)
-+  );
-+
-   // Test port registers
-   // Each data and mask bus is driven by its two code registers, odd and
-   // even bits.
-@@ -67,7 +82,7 @@
+@@ -67,7 +91,21 @@
    logic [1:0]  test_mask_pin;
    logic [1:0]  test_expect_pin;
  
 -  always_ff @(posedge clk) begin
++  // Test clock
++  // The test registers are clocked while the controller holds the
++  // functional port, until this slice has taken the release and cleared its
++  // compare flag, and in reset. Between tests they keep the values of an
++  // idle test port.
++  logic test_clk;
++
++  ubr_clock_gate u_test_gate (
++    .clk         (clk),
++    .enable      (test_hold | test_hold_pin | test_fail | ~srst_n),
++    .test_enable (scan_en),
++    .gated_clk   (test_clk)
++  );
++
 +  always_ff @(posedge test_clk) begin
      if (!srst_n) begin
        test_select_pin <= 1'b0;
        test_hold_pin   <= 1'b0;
-@@ -83,7 +98,7 @@
+@@ -83,7 +121,7 @@
      end
    end
  
@@ -277,7 +222,7 @@ diff -ruN a/rtl/ubr_sram_256x16.sv b/rtl/ubr_sram_256x16.sv
      test_addr_pin   <= test_addr;
      test_data_pin   <= test_data;
      test_mask_pin   <= test_mask;
-@@ -140,7 +155,7 @@
+@@ -140,7 +178,7 @@
      end
    end
  
@@ -286,7 +231,7 @@ diff -ruN a/rtl/ubr_sram_256x16.sv b/rtl/ubr_sram_256x16.sv
      if (!srst_n) begin
        test_fail <= 1'b0;
      end else begin
-@@ -148,7 +163,7 @@
+@@ -148,7 +186,7 @@
      end
    end
  
@@ -306,44 +251,63 @@ diff -ruN a/rtl/ubr_sram_256x32.sv b/rtl/ubr_sram_256x32.sv
    input  logic        read_en,
    input  logic [7:0]  read_addr,
    input  logic        write_en,
-@@ -13,6 +14,7 @@
-   input  logic [31:0] write_data,
-   output logic [31:0] read_data,
-   // Memory test
-+  input  logic        test_active,
-   input  logic        test_select,
-   input  logic        test_hold,
-   input  logic        test_read,
-@@ -54,6 +56,19 @@
+@@ -49,8 +50,31 @@
+     end
+   end
+ 
+-  always_ff @(posedge clk) begin
++  // The macro reads its address only on an access and its data only on a
++  // write, so the address register is clocked only on a request and the
++  // data register only on a write request.
++  logic address_clk;
++  logic data_clk;
++
++  ubr_clock_gate u_address_gate (
++    .clk         (clk),
++    .enable      (read_en | write_en),
++    .test_enable (scan_en),
++    .gated_clk   (address_clk)
++  );
++
++  ubr_clock_gate u_data_gate (
++    .clk         (clk),
++    .enable      (write_en),
++    .test_enable (scan_en),
++    .gated_clk   (data_clk)
++  );
++
++  always_ff @(posedge address_clk) begin
+     pin_addr <= read_en ? read_addr : write_addr;
++  end
++
++  always_ff @(posedge data_clk) begin
      pin_data <= write_data;
    end
  
-+  // Test clock
-+  // The test registers are clocked only from the first cycle of a test
-+  // until the cycle after its end, and in reset and test mode. Their
-+  // values in between are those of an idle test port.
-+  logic test_clk;
-+
-+  ubr_clock_gate u_test_gate (
-+    .clk         (clk),
-+    .enable      (test_active | ~srst_n | scan_mode),
-+    .test_enable (scan_en),
-+    .gated_clk   (test_clk)
-+  );
-+
-   // Test port registers
-   // Each data and mask bus is driven by its two code registers, odd and
-   // even bits.
-@@ -67,7 +82,7 @@
+@@ -67,7 +91,21 @@
    logic [1:0]  test_mask_pin;
    logic [1:0]  test_expect_pin;
  
 -  always_ff @(posedge clk) begin
++  // Test clock
++  // The test registers are clocked while the controller holds the
++  // functional port, until this slice has taken the release and cleared its
++  // compare flag, and in reset. Between tests they keep the values of an
++  // idle test port.
++  logic test_clk;
++
++  ubr_clock_gate u_test_gate (
++    .clk         (clk),
++    .enable      (test_hold | test_hold_pin | test_fail | ~srst_n),
++    .test_enable (scan_en),
++    .gated_clk   (test_clk)
++  );
++
 +  always_ff @(posedge test_clk) begin
      if (!srst_n) begin
        test_select_pin <= 1'b0;
        test_hold_pin   <= 1'b0;
-@@ -83,7 +98,7 @@
+@@ -83,7 +121,7 @@
      end
    end
  
@@ -352,7 +316,7 @@ diff -ruN a/rtl/ubr_sram_256x32.sv b/rtl/ubr_sram_256x32.sv
      test_addr_pin   <= test_addr;
      test_data_pin   <= test_data;
      test_mask_pin   <= test_mask;
-@@ -140,7 +155,7 @@
+@@ -140,7 +178,7 @@
      end
    end
  
@@ -361,7 +325,7 @@ diff -ruN a/rtl/ubr_sram_256x32.sv b/rtl/ubr_sram_256x32.sv
      if (!srst_n) begin
        test_fail <= 1'b0;
      end else begin
-@@ -148,7 +163,7 @@
+@@ -148,7 +186,7 @@
      end
    end
  
