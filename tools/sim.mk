@@ -115,4 +115,25 @@ $(SIM_CMD) $(3) $(2) tb/ubr_xcheck_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
   test $$status -eq 0 && grep -q "^XCHECK PASS" $(XCHECK_DIR)/$(1).log
 endef
 
+# ----------------------------------------------------------------------------
+# Memory test run on a netlist, dumped over a window
+# ----------------------------------------------------------------------------
+
+# The bench's own SRAM models run in place of the kit's, because the run's
+# planted faults and its checks of the test port live in them. The window
+# module is a second top.
+POWER_WINDOW_FILES = rtl/ubr_pkg.sv tests/cases/ubr_profiles_pkg.sv tb/ubr_model_pkg.sv tb/ubr_sram_models.sv \
+                     $(CELL_MODELS)
+POWER_WINDOW_RUN   = $(shell grep '^+test=memory_test' $(BENCH_RUNS))
+
+# $(1) netlist, $(2) folder of the dump and log, $(3) window plusargs
+define power_window_simulation
+test -n "$(POWER_WINDOW_RUN)" || (echo "POWER WINDOW FAIL: no memory_test line in $(BENCH_RUNS)"; exit 1)
+$(SIM_CMD) --timescale 1ns/1ps $(POWER_WINDOW_FILES) $(1) tb/ubr_tb.sv tests/power/ubr_power_window.sv \
+  --top ubr_tb --top ubr_power_window $(POWER_WINDOW_RUN) +period_ns=$(BENCH_PERIOD) \
+  +power_vcd=$(2)/window.vcd $(3) > $(2)/simulation.log 2>&1; status=$$?; \
+  grep -i -e "^POWER WINDOW" -e "error" $(2)/simulation.log | grep -v "warning:"; \
+  test $$status -eq 0 && grep -q "^POWER WINDOW to" $(2)/simulation.log && ! grep -q -e "^ERROR" -e "BENCH FAIL" $(2)/simulation.log
+endef
+
 .DEFAULT_GOAL := $(sim_saved_goal)
