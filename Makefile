@@ -627,3 +627,53 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 
 $(ECO)/views/SHA256SUMS: $(ECO_OUTPUTS)
 	$(ECO_MAKE) views
+
+# ============================================================================
+# Power while a memory test runs
+# ============================================================================
+
+.PHONY: test-power
+
+# The memory_test run of the bench is simulated on the routed netlist and
+# dumped over 2,000 cycles of March read and write elements of its third
+# test, the first fault-free one that runs to its end. The window starts at
+# the first access of the second element (S + 261) and ends at S + 2,261.
+# The typical corner's power of that dump is split like the workload's.
+TEST_POWER_DIR     ?= $(BUILD)/test_power
+TEST_POWER_DB      ?= $(FINAL_DB)
+TEST_POWER_NETLIST ?= $(FLOW)/9_final.v
+TEST_POWER_SPEF    ?= $(SPEF_DIR)/nominal.spef
+POWER_WINDOW_ARGS  := +power_session=3 +power_from=261 +power_cycles=2000
+
+test-power: $(TEST_POWER_DB) $(TEST_POWER_NETLIST) $(TEST_POWER_SPEF) tests/power/ubr_power_window.sv \
+            scripts/test_power.tcl scripts/power_split.py tb/ubr_tb.sv tb/ubr_sram_models.sv
+	rm -rf $(TEST_POWER_DIR)
+	mkdir -p $(TEST_POWER_DIR)
+	$(if $(value power_window_simulation),,$(error no window simulation command is defined))
+	$(call power_window_simulation,$(TEST_POWER_NETLIST),$(TEST_POWER_DIR),$(POWER_WINDOW_ARGS))
+	$(if $(value layout_view),,$(error no layout command is defined))
+	FINAL_DB=$(TEST_POWER_DB) SPEF=$(TEST_POWER_SPEF) VCD=$(TEST_POWER_DIR)/window.vcd \
+	  POWER_TABLE=$(TEST_POWER_DIR)/instances.tsv \
+	  $(call layout_view,scripts/test_power.tcl,$(TEST_POWER_DIR)/power.log)
+	grep "^TEST POWER" $(TEST_POWER_DIR)/power.log
+	grep -q "^TEST POWER PASS" $(TEST_POWER_DIR)/power.log
+	$(PYTHON) scripts/power_split.py $(TEST_POWER_DIR)/instances.tsv $(TEST_POWER_NETLIST) \
+	  > $(TEST_POWER_DIR)/split.txt 2>&1; status=$$?; cat $(TEST_POWER_DIR)/split.txt; exit $$status
+
+# ============================================================================
+# Workload power by unit and class
+# ============================================================================
+
+.PHONY: power-split
+
+# Sign-off's instance power of the routed layout, summed by unit and class
+# and held to sign-off's class figures. SPLIT_BASE_TABLE and
+# SPLIT_BASE_NETLIST name an earlier layout, which is then subtracted row by
+# row.
+SPLIT_TABLE   ?= $(SIGNOFF_DIR)/power/instances.tsv
+SPLIT_NETLIST ?= $(FLOW)/9_final.v
+SPLIT_REPORT  ?= $(SIGNOFF_DIR)/report.json
+
+power-split: $(SPLIT_TABLE) $(SPLIT_NETLIST) $(SPLIT_REPORT) scripts/power_split.py
+	$(PYTHON) scripts/power_split.py $(SPLIT_TABLE) $(SPLIT_NETLIST) --report $(SPLIT_REPORT) \
+	  $(if $(SPLIT_BASE_TABLE),--minus $(SPLIT_BASE_TABLE) $(SPLIT_BASE_NETLIST))
