@@ -339,24 +339,11 @@ says    = "the netlist no longer fits the frozen outline"
 needs   = ["build/flow/1_synth.v"]
 
 # -----------------------------------------------------------------------------
-# Hand-off views, committed from make views
+# Hand-off views
 # -----------------------------------------------------------------------------
 
-[[rebuilt]]
-committed = "views/ubr_engine.lef"
-built     = "build/views/ubr_engine.lef"
-
-[[rebuilt]]
-committed = "views/ubr_engine_*.lib"
-built     = "build/views/ubr_engine_*.lib"
-
-[[rebuilt]]
-committed = "views/ubr_engine.sdc"
-built     = "build/views/ubr_engine.sdc"
-
-[[rebuilt]]
-committed = "views/ubr_engine.scan"
-built     = "build/views/ubr_engine.scan"
+# The committed views are release 1.2's, from the ECO's layout, and are held
+# to it by the ECO's configuration.
 
 # -----------------------------------------------------------------------------
 # Fault planted for the current density check
