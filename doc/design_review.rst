@@ -374,8 +374,13 @@ in the table below, where ``memory_test`` is the testbench run of the test.
        (interface 5.3, 8.3). ``MBIST_CTRL`` during a test is a refused
        request. The host waits for ``STATUS.busy`` low before it reads
        the results (interface 8.6).
-     - ``memory_test``: ring start with status reads and writes behind
-       it, a write racing a pin start.
+     - No run covers the count window of the fix. A copy of the RTL whose
+       count steps one cycle before its outcome passes ``memory_test``,
+       because a status copy rarely meets that one-cycle window. A phase
+       sweep of ring starts against the status copies, in a change of the
+       testbench, is needed. The rest of the case is covered by
+       ``memory_test``: ring start with status reads and writes behind it,
+       and a write racing a pin start.
    * - M2
      - ``A_BIST_EN`` has no check in the memories' Liberty, and the plan
        changed it next to accesses. The data sheet forbids any access in
@@ -446,3 +451,86 @@ in the table below, where ``memory_test`` is the testbench run of the test.
      - The host reloads every table (interface 8.6), and the core reads
        every table word again after an enable (interface 4.7).
      - ``memory_test``: field sequence, traffic bit-exact to the model.
+
+7 Cases found in the clock gate review
+======================================
+
+The clock gates of release 1.2 (plan 3.3 and 7.5) were reviewed against
+interface section 8 before the ECO was run in full. The review found
+cases G1 to G3. Cases G4 to G7 are the events that the gates must meet.
+All are listed in the table below.
+
+.. list-table:: Cases G1 to G7
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The first plan opened every gate of the test in ``scan_mode`` and
+       clocked the slices from a new register outside the chains. A stuck
+       term of a slice's enable then left that slice unclocked, so its
+       memory was never selected and the test passed, and no scan pattern
+       could see the fault.
+     - high
+     - No register is added. Each slice's enable is ``test_hold`` of the
+       controller, its own ``test_hold_pin`` and ``test_fail``, and the
+       core reset. The controller's enable takes ``scan_mode`` only while
+       ``done`` is set, which ``scan_mode`` clears. In capture the enables
+       then follow scanned registers.
+     - Scan shift simulation of the ECO's netlist, with the planted fault
+       of a new gate's test enable tied low. No pattern run tests the
+       enables in capture, and the test has no check that each memory was
+       selected (open item).
+   * - G2
+     - The trees below the new gates were routed as leaf nets, on Metal1 to
+       Metal3 at single width, against the trunk rule (plan 5.2).
+     - high
+     - The ECO classifies the clock nets again after the trees are built
+       and gives every trunk net the trunk rule and layers before the
+       incremental route.
+     - Trunk report on the ECO's layout (``make eco-checks``), with its
+       planted fault.
+   * - G3
+     - ``A_BIST_EN`` had no timing check, and the ECO moves the clock of the
+       register that drives it. A gated clock earlier than the macro's could
+       change the selection in the cycle after an access.
+     - medium
+     - A data check of setup and hold against ``A_BIST_CLK`` in mode
+       ``func`` at every corner, with the values of ``A_BIST_MEN`` (the
+       test port selection constraints). Hold repair then puts a delay
+       cell on each of the six nets.
+     - Sign-off timing of the ECO, six ``A_BIST_EN`` endpoints.
+   * - G4
+     - A test started on the first cycle after the gates close.
+     - high
+     - ``request`` opens the controller's gate in the cycle that it takes
+       the test, and the slices open on ``test_hold`` one cycle later, as
+       they follow the broadcast.
+     - Cycle analysis of the review. The testbench reads the results
+       before each new start, so no run starts a test on that exact cycle.
+   * - G5
+     - Scan shift and capture through every gated register, with the
+       chains unchanged.
+     - high
+     - Every gate takes ``scan_en`` as its test enable, and the ECO moves
+       no register between chains.
+     - Scan shift simulation and chain trace of the ECO's netlist, and the
+       placed-design check of the chains. Capture is not simulated.
+   * - G6
+     - A core reset and a rise of ``scan_mode`` during a test.
+     - high
+     - The core reset opens every gate. ``scan_mode`` during a test stops
+       the controller through ``running``, and the slices take the idle
+       broadcast through ``test_hold`` and ``test_hold_pin``.
+     - ``memory_test`` on the patched RTL and on both netlists of the ECO.
+   * - G7
+     - All 36 planted memory faults reported as before, with memory,
+       address and bit.
+     - high
+     - The compare and address pipelines are clocked through every read of
+       a test, the last one included.
+     - ``memory_test`` on the patched RTL and on both netlists of the ECO.

@@ -609,9 +609,11 @@ Because the read data registers see no new memory output, the values of
 7.5 Clock gates
 ---------------
 
-The four clock gates (the history of each slot, the configuration registers
-and the MAC array) take ``scan_en`` as their test enable. While ``scan_en`` is
-high every gated clock runs. In capture each gate follows its functional
+Every clock gate takes ``scan_en`` as its test enable: those of the history
+of each slot, the configuration registers and the MAC array, and from
+release 1.2 those of the memory test controller and of each memory's test
+slice, address register and write data register. While ``scan_en`` is high
+every gated clock runs. In capture each gate follows its functional
 enable.
 
 7.6 Crossing reset

@@ -355,24 +355,26 @@ their enables are given in the table below.
    ======================  ==========================  =========  ===========================================
    gate                    registers                   count      enable
    ======================  ==========================  =========  ===========================================
-   ``u_mbist.u_gate``      sequencer, broadcast,       95         ``running | request | ~srst_n | scan_mode``
-                           compare pipelines, results
-   ``u_*.u_test_gate``     test slice of each wrapper  6 x 25     ``test_active | ~srst_n | scan_mode``
+   ``u_mbist.u_gate``      sequencer, broadcast,       95         ``running | request | ~srst_n |``
+                           compare pipelines, results             ``(scan_mode & done)``
+   ``u_*.u_test_gate``     test slice of each wrapper  6 x 25     ``test_hold | test_hold_pin |``
+                                                                  ``test_fail | ~srst_n``
    ``u_*.u_address_gate``  ``pin_addr``                6 x 8      ``read_en | write_en``
    ``u_*.u_data_gate``     ``pin_data``                5 x 32,    ``write_en``
                                                        1 x 16
    ======================  ==========================  =========  ===========================================
 
 ``request`` is a start by pin or by ``MBIST_CTRL`` as the controller sees
-it (8.2), and ``running`` is high from S + 1 to the end of the test. The
-new register ``test_active`` in the controller is ``take | running`` of the
-cycle before, so each slice is clocked from S + 2, the cycle after the
-controller's first broadcast, to the cycle after the controller returns to
-idle, and captures the idle broadcast and a cleared compare flag there. A
-change of ``scan_mode`` or a core reset during a test reaches every gated
-register through the ``scan_mode`` and ``~srst_n`` terms, so the
-synchronous resets of both the controller and the slices apply as before.
-Outside a test the slices keep the last broadcast. The macros ignore their
+it (interface 8.2), and ``running`` is high from S + 1 to the end of the
+test. The controller also takes the clock while ``scan_mode`` clears a set
+``done``. Each slice is clocked while the controller's ``test_hold`` is
+high, from S + 2, and until its own ``test_hold_pin`` and ``test_fail`` have
+taken the release, so it ends on the idle broadcast with a cleared compare
+flag. A core reset opens every gate, so the synchronous resets apply as
+before. A rise of ``scan_mode`` during a test stops the controller through
+``running``, and the slices take its idle broadcast through ``test_hold``.
+No enable is held open by ``scan_mode`` alone, so scan capture exercises
+every enable. Outside a test the slices keep the last broadcast. The macros ignore their
 test inputs while ``A_BIST_EN`` is low, which the slice's
 ``test_select_pin`` holds low from the end of every test.
 
@@ -380,20 +382,18 @@ The wrappers' address and write data registers feed the macros only on an
 access. The address register is clocked only in a cycle with a read or
 write request, and the write data register only with a write request, so
 the macro sees the same address and data on every access as before. A read
-that wins over a write in the same cycle (3.1) loads the read address and
-leaves the data register with the write data, which the macro does not
-read.
+that wins over a write in the same cycle loads the read address and leaves
+the data register with the write data, which the macro does not read.
 
 The start registers of the controller (``start_sample``,
-``start_previous`` and ``write_request``), ``test_active``, the pins
+``start_previous`` and ``write_request``), the pins
 ``mbist_done`` and ``mbist_fail``, each wrapper's ``pin_read``,
 ``pin_write`` and read-capture registers, and every functional register stay
 on the ungated clock. No register is added to or taken from a scan chain:
 the chains of release 1.1 keep their flops in their order. Each gate's test
-enable is ``scan_en``, so every gated flop shifts, and in capture the
-controller and the slices are enabled by ``scan_mode``. The address and
-data registers capture only with a request, as functional gated registers
-do elsewhere in the block. The test's results, its length and every cycle
+enable is ``scan_en``, so every gated flop shifts. In capture every gated
+register is clocked only by its functional enable, as the functional gated
+registers elsewhere in the block are. The test's results, its length and every cycle
 count of interface 8 are unchanged: ``mbist_done`` rises at S + 7,944 in the
 RTL, as in release 1.1.
 
@@ -860,8 +860,9 @@ Every start cell keeps its place. The new cells start at the middle of the
 cells they connect to and are legalized with all start cells locked. A tree
 is built below each new gate, and the gate is then hung on the branch of
 the start tree that clocked its registers, at the level whose arrival makes
-up for the gate and its tree, so the gated registers keep the block's skew
-and need no hold buffers. Design rules are repaired on the new and changed
+up for the gate and its tree, so the gated registers keep the block's skew.
+The gate takes that net through a buffer placed beside the net's driver,
+so the long wire down to the gate loads no other branch. Design rules are repaired on the new and changed
 nets only, hold at 0.1 ns as in the flow, and the changed nets are routed
 again incrementally before fill and the GDS. The ECO has its own sign-off
 configuration, which keeps the ports, pins, pin order, outline and
