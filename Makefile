@@ -315,9 +315,18 @@ signoff: $(FLOW)/9_final.gds $(ROUTED) $(BUILD)/views/SHA256SUMS
 # limits. A release compares its figures with the committed record and
 # cannot write it, so a layout that moves them is recorded first with
 # SIGNOFF_ARGS=--record and the record committed.
+# Both layouts are built first. The frozen release's sign-off and the ECO's
+# then run side by side, each with its own checks, and the release fails if
+# either fails.
 release:
 	rm -rf $(BUILD)/*
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory $(FLOW)/9_final.gds $(ECO_OUTPUTS)
+	status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release > $(BUILD)/release_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--release > $(BUILD)/release_eco.log 2>&1 || status=1; \
+	wait $$frozen || status=1; \
+	grep -h -e "^SIGNOFF" -e "PASS" -e "FAIL" $(BUILD)/release_frozen.log $(BUILD)/release_eco.log | grep -v "^  ok"; \
+	exit $$status
 
 # Timing, limits and clocks alone, for use between layouts
 signoff-timing: $(FLOW)/9_final.gds $(ROUTED)
@@ -582,6 +591,7 @@ $(ECO_FLOW)/changes.tsv: $(ECO_FLOW)/1_synth.v $(FLOW)/9_final.v scripts/eco_cha
 
 $(ECO_FLOW)/9_final.odb $(ECO_FLOW)/9_final.def $(ECO_FLOW)/9_final.v $(ECO_FLOW)/9_final.spef &: \
     $(ECO_FLOW)/changes.tsv $(FLOW)/9_final.odb $(FLOW)/9_final.spef flow/eco.tcl $(STAGE_COMMON) $(ECO_SDC)
+	rm -rf $(ECO)/checks $(ECO)/views $(ECO)/scan_sim $(ECO)/xcheck
 	ECO_START=$(FLOW)/9_final.odb ECO_CHANGES=$(ECO_FLOW)/changes.tsv ECO_SDC="$(ECO_SDC)" FLOW_DIR=$(ECO_FLOW) \
 	  $(LAYOUT_CMD) -log $(ECO_FLOW)/logs/eco.log flow/eco.tcl
 
@@ -592,7 +602,8 @@ $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.def flow/gds.py
 eco: $(ECO_FLOW)/9_final.gds
 
 # The ECO's layout in the checks above. Make takes its final files as
-# built, so that no stage of the flow runs in the ECO's folder. The start's
+# built, so that no stage of the flow runs in the ECO's folder, and the ECO
+# stage empties the checks and views that were made from an earlier layout. The start's
 # floorplan and scan chain record hold, because the ECO keeps both.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" \
   FLOORPLAN_START=$(FLOW)/4_pdn.def FLOORPLAN_PLACED=$(ECO_FLOW)/9_final.def \

@@ -109,13 +109,31 @@ proc eco_net {spec} {
     }
     port:* {
       set net [[$::block findBTerm $name] getNet]
-      set loads [loads_of $net]
-      if {[llength $loads] == 1} {
-        set buffer [[lindex $loads 0] getInst]
+      foreach iterm [loads_of $net] {
+        set buffer [$iterm getInst]
         if {[[$buffer getMaster] getName] in $::port_buffers} {
           return [[driver_of_inst $buffer] getNet]
         }
       }
+      # A port under case analysis has no pin buffer. Its new loads hang
+      # behind its inverter through one of their own, so that the port's
+      # gate area stays that of the start's abstract.
+      foreach iterm [loads_of $net] {
+        set inverter [$iterm getInst]
+        if {[string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+          set copy [$::block findInst eco_port_$name]
+          if {$copy eq "NULL"} {
+            set copy [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_inv_2] eco_port_$name]
+            set copy_net [odb::dbNet_create $::block eco_port_net_$name]
+            [input_of $copy] connect [[driver_of_inst $inverter] getNet]
+            [driver_of_inst $copy] connect $copy_net
+            lappend ::new_cells $copy
+            lappend ::touched_nets [[driver_of_inst $inverter] getNet] $copy_net
+          }
+          return [[driver_of_inst $copy] getNet]
+        }
+      }
+      flow_error "eco: port $name has neither a pin buffer nor an inverter"
       return $net
     }
   }
@@ -130,6 +148,15 @@ proc driver_of_inst {inst} {
     }
   }
   flow_error "eco: [$inst getName] drives nothing"
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  flow_error "eco: [$inst getName] has no input"
 }
 
 set port_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -442,15 +469,6 @@ proc gate_of {net} {
   }
 }
 
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  flow_error "eco: [$inst getName] has no input"
-}
-
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -534,7 +552,7 @@ if {[llength $gated_nets] > 0} {
       lassign $best net buffer
       if {$tap_buffer eq {}} {
         set tap_buffer [odb::dbInst_create $block [$db findMaster $tap_buffer_cell] "eco_clock_tap_[llength $new_cells]"]
-        set tap_net [odb::dbNet_create $block "eco_clock_tap_[llength $new_cells]"]
+        set tap_net [odb::dbNet_create $block "eco_clock_tap_net_[llength $new_cells]"]
         [driver_of_inst $tap_buffer] connect $tap_net
         $clock_pin disconnect
         $clock_pin connect $tap_net
