@@ -314,18 +314,15 @@ signoff: $(FLOW)/9_final.gds $(ROUTED) $(BUILD)/views/SHA256SUMS
 # run in the project's own folder, where the lock check finds the locked
 # limits. A release compares its figures with the committed record and
 # cannot write it, so a layout that moves them is recorded first with
-# SIGNOFF_ARGS=--record and the record committed.
-# Both layouts are built first. The frozen release's sign-off and the ECO's
-# then run side by side, each with its own checks, and the release fails if
-# either fails.
+# SIGNOFF_ARGS=--record and the record committed. The frozen release's
+# layout and sign-off come first, then the ECO on its database and the
+# ECO's sign-off. Both run to the end, and the release fails if either
+# fails.
 release:
 	rm -rf $(BUILD)/*
-	$(MAKE) --no-print-directory $(FLOW)/9_final.gds $(ECO_OUTPUTS)
 	status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release > $(BUILD)/release_frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--release > $(BUILD)/release_eco.log 2>&1 || status=1; \
-	wait $$frozen || status=1; \
-	grep -h -e "^SIGNOFF" -e "PASS" -e "FAIL" $(BUILD)/release_frozen.log $(BUILD)/release_eco.log | grep -v "^  ok"; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--release || status=1; \
 	exit $$status
 
 # Timing, limits and clocks alone, for use between layouts
