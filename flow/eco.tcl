@@ -85,8 +85,8 @@ proc loads_of {net} {
   return $loads
 }
 
-# A net of the change list: one made here, the net on a pin of a start
-# cell, or an input port behind its pin buffer
+# A net of the change list: one made here, a start net by name, the net on
+# a pin of a start cell, or an input port behind its pin buffer
 proc eco_net {spec} {
   set name [string range $spec [expr {[string first : $spec] + 1}] end]
   switch -glob -- $spec {
@@ -104,6 +104,13 @@ proc eco_net {spec} {
       set net   [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
       if {$net eq "NULL"} {
         flow_error "eco: $name drives no net"
+      }
+      return $net
+    }
+    net:* {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        flow_error "eco: no net $name"
       }
       return $net
     }
@@ -269,8 +276,8 @@ foreach cell $removed_cells {
 # ----------------------------------------------------------------------------
 
 # A new cell starts at the middle of the placed cells on its nets, counted
-# over nets of at most 64 pins, and a cell with none such takes the place
-# of its neighbours in the change list on a second pass.
+# over nets of at most 64 pins. A cell whose nets reach only new cells waits
+# for a later pass, until every cell has a place or no pass places more.
 proc place_near {inst} {
   set x 0
   set y 0
@@ -299,11 +306,17 @@ proc place_near {inst} {
   return 1
 }
 
-for {set pass 0} {$pass < 4} {incr pass} {
+set waiting [llength $new_cells]
+while {$waiting > 0} {
+  set before $waiting
+  set waiting 0
   foreach inst $new_cells {
-    if {[$inst getPlacementStatus] eq "NONE"} {
-      place_near $inst
+    if {[$inst getPlacementStatus] eq "NONE" && ![place_near $inst]} {
+      incr waiting
     }
+  }
+  if {$waiting == $before} {
+    break
   }
 }
 foreach inst $new_cells {
@@ -480,9 +493,10 @@ proc mean_arrival {pins} {
 # The target is the mean arrival of the registers that stay on the start
 # tree. A gate is hung higher up its branch while that brings its
 # registers nearer to it, through a buffer placed beside the driver of the
-# net it takes, only on a net with room under the fanout limit. Without the
-# buffer the long wire down to the gate loads every branch of that net and
-# made a macro's leaf 0.16 ns late.
+# net it takes, only on a net with room under the fanout limit, and the
+# buffer's size then trims the rest. Without the buffer the long wire down
+# to the gate loads every branch of that net and made a macro's leaf
+# 0.16 ns late.
 proc load_count {net} {
   return [llength [loads_of $net]]
 }
@@ -503,6 +517,7 @@ if {[llength $gated_nets] > 0} {
   }
   set target [mean_arrival $register_pins]
   set tap_buffer_cell sg13g2_buf_4
+  set tap_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
   set tap_buffer_delay 0.12
   puts [format "eco: mean clock arrival of the ungated registers %.3f ns (slow)" $target]
   foreach gated $gated_nets {
@@ -569,6 +584,22 @@ if {[llength $gated_nets] > 0} {
       sweep_dead [list $tap]
       estimate_parasitics -placement
     }
+    # The tap buffer's size trims what the level steps leave
+    if {$tap_buffer ne {}} {
+      set best_master [[$tap_buffer getMaster] getName]
+      set best_error [expr {abs([mean_arrival $own] - $target)}]
+      foreach master $tap_buffer_sizes {
+        $tap_buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $own] - $target)}]
+        if {$error < $best_error} {
+          set best_master $master
+          set best_error $error
+        }
+      }
+      $tap_buffer swapMaster [$db findMaster $best_master]
+      estimate_parasitics -placement
+    }
     set source [expr {$tap_buffer eq {} ? [$clock_pin getNet] : [[input_of $tap_buffer] getNet]}]
     puts [format "eco: %s registers late by %.3f ns, clock taken from %s" [$gate getName] \
       [expr {[mean_arrival $own] - $target}] [$source getName]]
@@ -595,6 +626,9 @@ proc reroute_touched {} {
     lappend nets $net
   }
   foreach inst $::new_cells {
+    if {[catch {$inst getName}]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
         lappend nets [$iterm getNet]
@@ -688,12 +722,66 @@ puts [exec cat $report_dir/eco_repair_slack.txt]
 # Detailed route, antennas and fill
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock Metal4-Metal5
-detailed_route -output_drc $report_dir/eco_route_drc.rpt -verbose 1
-set violations [detailed_route_violations $report_dir/eco_route_drc.rpt]
-puts "router violations: $violations"
-if {$violations > 0} {
-  flow_error "the ECO's detailed route left $violations violations (see $report_dir/eco_route_drc.rpt)"
+proc route_in_detail {name} {
+  set_routing_layers -signal $::signal_layer_min-$::signal_layer_max -clock Metal4-Metal5
+  detailed_route -output_drc $::report_dir/${name}_drc.rpt -verbose 1
+  set violations [detailed_route_violations $::report_dir/${name}_drc.rpt]
+  puts "router violations: $violations"
+  if {$violations > 0} {
+    flow_error "the ECO's detailed route left $violations violations (see $::report_dir/${name}_drc.rpt)"
+  }
+}
+
+# Parasitics extracted from the routes, read at each corner
+proc extract_corners {name} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $::build_dir/$name.spef
+  foreach {corner scale} $::rc_capacitance_scale {
+    set spef $::build_dir/${name}_$corner.spef
+    scale_spef_capacitance $::build_dir/$name.spef $spef $scale
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst_setup {} {
+  with_output_to_variable text {report_worst_slack -max -digits 4}
+  if {![regexp {worst slack max ([-0-9.]+)} $text -> slack]} {
+    flow_error "worst setup slack could not be read: $text"
+    return -1
+  }
+  return $slack
+}
+
+route_in_detail eco_route
+
+# Should the detailed routes miss setup where the global routes' estimates
+# met it, a second round repairs setup on the extracted routes, with the
+# start cells fixed as before, and routes the repaired nets again.
+extract_corners eco_round
+set setup_wns [worst_setup]
+puts "worst setup slack on the detailed routes: $setup_wns"
+if {$setup_wns < 0} {
+  global_route -start_incremental
+  set_dont_touch [get_cells $start_insts]
+  set before [llength [$block getInsts]]
+  repair_timing -setup -setup_margin 0.1
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0} {
+      lappend new_cells $inst
+    }
+  }
+  puts "eco: [expr {[llength [$block getInsts]] - $before}] cells of the second round"
+  legalize_new_cells
+  set touched_nets {}
+  reroute_touched
+  unset_dont_touch [get_cells $start_insts]
+  route_in_detail eco_route_again
+}
+foreach file [glob -nocomplain $build_dir/eco_round*.spef] {
+  file delete $file
 }
 
 filler_placement $fill_cells
@@ -734,13 +822,7 @@ close $handle
 save_stage 9_final 1
 write_verilog -remove_cells $fill_cells $build_dir/9_final.v
 
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/9_final.spef
-foreach {corner scale} $rc_capacitance_scale {
-  set spef $build_dir/9_final_$corner.spef
-  scale_spef_capacitance $build_dir/9_final.spef $spef $scale
-  read_spef -corner $corner $spef
-}
+extract_corners 9_final
 
 report_corner_slack $report_dir/final_slack.txt
 report_checks -path_delay max -group_path_count 20 -format end > $report_dir/final_paths.txt

@@ -19,7 +19,7 @@ SEQUENTIAL = re.compile(r'^sg13g2_(s?df|dl[hl])|^RM_')
 CLOCK_GATE = re.compile(r'^sg13g2_s?lgcp')
 CLOCK_PINS = ('CLK', 'GATE_N', 'A_CLK', 'A_BIST_CLK')
 INSERTED_PORTS = ('scan_out*',)
-PATTERNS = 256
+PATTERNS = 1024
 MASK = (1 << PATTERNS) - 1
 FUNCTIONS = {}
 
@@ -298,7 +298,8 @@ def main():
         handle.write('\n'.join(lines) + '\n')
 
     print(f'ECO CHANGES: {len(added)} added registers and gates, {len(missing)} removed, '
-          f'{len(changed)} changed pins, {len(reclocked)} reclocked pins, {len(copies)} cells to copy')
+          f'{len(changed)} changed pins, {len(reclocked)} reclocked pins, '
+          f'{len(copies)} cells to copy')
     for name in added:
         print(f'  added    {name} ({new.cells[name][0]})')
     for name in missing:

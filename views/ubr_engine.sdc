@@ -71,10 +71,10 @@ set_max_transition -clock_path 0.5 [all_clocks]
 # Channelizer and stacker ports, core_clk
 # -----------------------------------------------------------------------------
 
-set_input_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -max 3.0 [get_ports chan_*]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports chan_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -max 3.4 [get_ports stk_*]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports stk_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -max 3.0 [get_ports chan_*]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -min 0.0 [get_ports chan_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -max 3.4 [get_ports stk_*]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -min 0.0 [get_ports stk_*]
 
 # -----------------------------------------------------------------------------
 # Register ring ports, ring_clk
@@ -94,10 +94,10 @@ set_output_delay -clock ring_clk -reference_pin [get_pins {u_host.u_queue.entry[
 # cycle on either side. In functional mode the core chains keep the budgets of
 # the core data ports, because the scan flops still check their scan inputs and
 # the last register of each chain still drives its scan output.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -max 3.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -max 3.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -max 3.4 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_host.u_queue.entry[1][8]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_in[11]}]
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_host.u_queue.entry[1][8]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_in[11]}]
 set_output_delay -clock ring_clk -reference_pin [get_pins {u_host.u_queue.entry[1][8]$_DFFE_PP_/CLK}] -max 16.0 [get_ports {scan_out[11]}]
@@ -109,10 +109,10 @@ set_output_delay -clock ring_clk -reference_pin [get_pins {u_host.u_queue.entry[
 
 # The chip's test controller drives and samples them on core_clk with the core
 # data port budgets, and with the scan budget while shifting.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -max 3.0 [get_ports mbist_start]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports mbist_start]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -max 3.4 [get_ports {mbist_done mbist_fail}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {mbist_done mbist_fail}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -max 3.0 [get_ports mbist_start]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -min 0.0 [get_ports mbist_start]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -max 3.4 [get_ports {mbist_done mbist_fail}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] -min 0.0 [get_ports {mbist_done mbist_fail}]
 set_load 0.020 [get_ports {mbist_done mbist_fail}]
 
 # -----------------------------------------------------------------------------
@@ -143,5 +143,5 @@ set_max_delay 7.52 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # The zero input delays only tie each reset to its own clock for
 # check_setup. The bound above replaces every check that they would start.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_history.g_slot[1].history_i[2][12]$_SDFF_PP0_/CLK}] 0.0 [get_ports core_rst_n]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_xfade.weight_base_q[13]$_DFF_P_/CLK}] 0.0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk -reference_pin [get_pins {u_host.u_queue.entry[1][8]$_DFFE_PP_/CLK}] 0.0 [get_ports ring_rst_n]
