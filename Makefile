@@ -551,7 +551,7 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # database above, unchanged. The ECO patches a copy of the RTL, synthesizes
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
-.PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff
+.PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -617,6 +617,13 @@ ECO_KEEP ?=
 on-eco-%: $(ECO_RTL)
 	$(ECO_MAKE) $(addprefix -o ,$(ECO_KEEP)) $*
 
+# One built file of the ECO's checks, named by its path in ECO_FILE, since
+# a pattern rule does not take a path.
+ECO_FILE ?=
+eco-file: $(ECO_RTL)
+	$(if $(ECO_FILE),,$(error ECO_FILE names no file))
+	$(ECO_MAKE) $(addprefix -o ,$(ECO_KEEP)) $(ECO_FILE)
+
 eco-views: $(ECO_OUTPUTS)
 	$(ECO_MAKE) views
 
@@ -643,6 +650,15 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 
 $(ECO)/views/SHA256SUMS: $(ECO_OUTPUTS)
 	$(ECO_MAKE) views
+
+# Slacks of the six memories' test port selection in mode func at every
+# corner, from the ECO's last whole sign-off run, for the run records.
+# EXCERPT_RUN names that run, as in 'make eco-excerpts EXCERPT_RUN="run 40"'.
+EXCERPT_RUN ?=
+eco-excerpts: scripts/timing_excerpt.py
+	mkdir -p runs/excerpts
+	$(PYTHON) scripts/timing_excerpt.py $(ECO)/signoff_full func '.*/A_BIST_EN' 6 runs/excerpts/eco_a_bist_en.txt \
+	  "$(EXCERPT_RUN)"
 
 # ============================================================================
 # Power while a memory test runs

@@ -10,10 +10,13 @@ export PDK_ROOT FLOW_HOME
 run="openroad -exit -no_splash -no_init -threads 4"
 # The ECO's layout is thinned in its own build folder, given as the argument
 build=${1:-build}
-case $build in
-  build) target= ;;
-  *)     target=on-eco- ;;
-esac
+# A file of the ECO's checks is made through eco-file, which names its path
+make_file() {
+  case $build in
+    build) make --no-print-directory "$1" ;;
+    *)     make --no-print-directory eco-file ECO_FILE="$1" ;;
+  esac
+}
 em=$build/checks/em
 work=$build/em_fault
 mkdir -p $work
@@ -21,7 +24,7 @@ mkdir -p $work
 # The bound's power does not hang on the grid. It is made first, so that the
 # currents written below are newer and make keeps them.
 for file in $em/bound_power.tsv $em/trunks.tsv $em/signoff/ir/VDD.current.csv $em/signoff/ir/VSS.current.csv; do
-  make --no-print-directory $target$file
+  make_file $file
 done
 
 ROUTED_DEF=$build/flow/9_final.def THIN_DEF=$work/thin.def \
