@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =================================
-Runs 35 to 38: the clock gate ECO
+Runs 35 to 39: the clock gate ECO
 =================================
 
 1 Change
@@ -91,7 +91,22 @@ at the slow corner from the ECO stage's own extraction.
    7 gates moved up their branch               0.259 ns  0.095 ns      43
    19 gates moved up, wire to the gate         0.297 ns  0.147 ns      106
    19 gates moved up through a tap buffer      0.569 ns  0.036 ns      169
+   19 gates, tap buffers sized (run 39)        0.503 ns  0.069 ns      228
    ==========================================  ========  ============  ============
+
+The last row is the layout of release 1.2. The ECO sizes each tap buffer
+among ``sg13g2_buf_1`` to ``sg13g2_buf_8`` to bring its gate's registers
+nearest the mean of the ungated ones. The registers of three gates, the
+``u_ramp`` test slice and write data and the ``u_coef_b1_lo`` write data,
+stay 0.23 to 0.29 ns early in the ECO's estimate, all three hung on
+``clknet_1_0__f_core_clk`` one level below the root, and they set the skew
+of the layout. The ECO's search walks up the tree from the gate's present
+tap only, so a first step that overshoots cannot be taken back to a later
+net; this weakness of the script was found by reading it after run 39 and
+is not mended in release 1.2. The project's clock report on the ECO's
+layout reads 0.521 ns of skew at the slow corner and 0.220 ns at the fast
+corner, within the 0.6 ns limit, with the macros 0.092 ns from the
+register mean (``runs/20_release.rst``).
 
 Design rules are repaired on the new and changed data nets only. With
 every net open to it, the repair buffered 200 start nets that met every
