@@ -116,6 +116,18 @@ $(SIM_CMD) $(3) $(2) tb/ubr_xcheck_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
 endef
 
 # ----------------------------------------------------------------------------
+# Memory test restarts on RTL, with the bench's SRAM models
+# ----------------------------------------------------------------------------
+
+# $(1) design files, package first, $(2) output folder
+define restart_simulation
+$(SIM_CMD) --timescale 1ns/1ps $(1) $(BENCH_MODELS) tests/eco/ubr_gate_restart_tb.sv \
+  --top ubr_gate_restart_tb +mbist_faults=$(RESTART_FAULTS) > $(2)/simulation.log 2>&1; status=$$?; \
+  grep -v "warning:" $(2)/simulation.log; \
+  test $$status -eq 0 && grep -q "^RESTART PASS" $(2)/simulation.log
+endef
+
+# ----------------------------------------------------------------------------
 # Memory test run on a netlist, dumped over a window
 # ----------------------------------------------------------------------------
 
