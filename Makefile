@@ -551,7 +551,8 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # database above, unchanged. The ECO patches a copy of the RTL, synthesizes
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
-.PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file
+.PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
+        eco-restart-test eco-restart-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -659,6 +660,40 @@ eco-excerpts: scripts/timing_excerpt.py
 	mkdir -p runs/excerpts
 	$(PYTHON) scripts/timing_excerpt.py $(ECO)/signoff_full func '.*/A_BIST_EN' 6 runs/excerpts/eco_a_bist_en.txt \
 	  "$(EXCERPT_RUN)"
+
+# Memory test restarts on the patched copy. Eighteen tests run back to
+# back, the first at the sixth edge after the core reset and the others 0
+# to 13 edges after mbist_done rises, so that a start falls on every cycle
+# after the test's gates close. Ten of them carry one stuck-at fault, in
+# every memory at least once. Four of these faults fail the last read of
+# their test and precede a clean test, so that a compare flag left set
+# fails the next test. RESTART_RTL takes other design files, package
+# first, such as the frozen RTL.
+RESTART_RTL    ?= $(ECO_RTL)
+RESTART_DIR    ?= $(ECO)/restart
+RESTART_FAULTS := 3:0:sa1:255:2,5:1:sa0:128:30,7:2:sa1:17:3,8:3:sa0:64:17,10:4:sa1:255:30,12:5:sa0:255:13,14:0:sa0:3:5,15:1:sa0:255:17,17:2:sa0:77:8,18:5:sa1:200:9
+
+eco-restart-test: $(ECO_RTL) $(RESTART_RTL) tests/eco/ubr_gate_restart_tb.sv tb/ubr_sram_models.sv
+	mkdir -p $(RESTART_DIR)
+	$(call restart_simulation,$(RESTART_RTL),$(RESTART_DIR))
+
+# The same run on a copy of the patched RTL that RESTART_PATCH damages. It
+# passes only when the bench itself reports the fault, so a copy that does
+# not build counts as a failure.
+RESTART_PATCH     ?= tests/eco/late_request_gate.patch
+RESTART_FAULT_DIR := $(ECO)/restart_fault
+RESTART_FAULT_RTL := $(addprefix $(RESTART_FAULT_DIR)/src/,$(RTL_FILES))
+
+eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) tests/eco/ubr_gate_restart_tb.sv tb/ubr_sram_models.sv
+	rm -rf $(RESTART_FAULT_DIR)
+	mkdir -p $(RESTART_FAULT_DIR)
+	cp -r $(ECO)/src $(RESTART_FAULT_DIR)/src
+	patch -s -p1 -d $(RESTART_FAULT_DIR)/src < $(RESTART_PATCH)
+	if ( $(call restart_simulation,$(RESTART_FAULT_RTL),$(RESTART_FAULT_DIR)) ); then \
+	  echo "RESTART FAULT MISSED: $(RESTART_PATCH)"; exit 1; fi
+	grep -q "^RESTART FAIL" $(RESTART_FAULT_DIR)/simulation.log || \
+	  (echo "RESTART FAULT FAIL: the run reached no verdict"; exit 1)
+	@echo "RESTART FAULT CAUGHT"
 
 # ============================================================================
 # Power while a memory test runs
