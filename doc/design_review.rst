@@ -510,8 +510,13 @@ All are listed in the table below.
      - ``request`` opens the controller's gate in the cycle that it takes
        the test, and the slices open on ``test_hold`` one cycle later, as
        they follow the broadcast.
-     - Cycle analysis of the review. The testbench reads the results
-       before each new start, so no run starts a test on that exact cycle.
+     - ``make eco-restart-test`` (``tests/eco/ubr_gate_restart_tb.sv``):
+       eighteen tests on the patched RTL, started 0 to 13 cycles after
+       ``mbist_done`` rises, gap 0 on the first cycle after the gates
+       close, with ten planted faults. A copy without ``request`` in the
+       controller gate's enable fails it (``make eco-restart-fault``), but
+       that copy fails every start, so no fault that breaks only the first
+       cycle after closing was seen caught.
    * - G5
      - Scan shift and capture through every gated register, with the
        chains unchanged.

@@ -10,10 +10,17 @@ ubr_engine integration notes
 macros inside, routed on Metal1 to Metal5 with its supply pins on
 TopMetal1. TopMetal2 is left to the chip. Four instances serve the eight
 user bands, share the chip's clock root with the output stacker and form one
-register ring. Every figure below comes from run 33, the release run of
-release 1.1 (``make release`` at commit ``ba69f9c``), unless another run is
-named. Release 1.1 adds a memory test of the six SRAMs (section 5.3) with
-three pins on the south edge, and new timing models (section 1).
+register ring. Every figure below comes from run 42, the release run of
+release 1.2 (``make release`` at commit ``d956f15``), on the ECO's layout,
+unless another run is named. Release 1.1 added a memory test of the six
+SRAMs (section 5.3) with three pins on the south edge, and new timing
+models (section 1). Release 1.2 is an ECO on the routed 1.1 layout that
+puts the memory test's registers and the memories' address and write data
+registers behind 19 clock gates, and times the memories' test port
+selection. Ports, pins, pin order, outline and the placement of every cell
+of release 1.1 are unchanged. Release 1.2 is not signed off: the
+sign-off proof of the ECO's netlist against its resynthesized netlist is
+open (section 8).
 
 1 Views
 =======
@@ -50,11 +57,16 @@ must time the block's instances with a derate of 1.0. The checks of
 bound in the block's constraints ignores clock latency. ``make
 check-models`` times each model in a harness under the block's port
 budgets against the flat block with the same parasitics, at every corner.
-In run 33 no figure of the models was better than flat timing by more
-than 1.7 ps (a hold check at the slow corner). The minimum period of
-``core_clk`` is 6.597 ns at the slow corner, 5.7 ps above flat
-register-to-register timing, and the largest pessimism is 0.248 ns on the
-setup check of ``core_rst_n``. The crossing bounds of the
+In run 42 no figure of the models was better than flat timing by more
+than 1.2 ps (an input hold check at the slow corner). The minimum period of
+``core_clk`` is 6.601 ns at the slow corner, 5.4 ps above flat
+register-to-register timing, and the largest pessimism is 0.530 ns on the
+setup check of ``core_rst_n`` against ``core_clk``.
+
+The views of release 1.2 differ from those of release 1.1 in the three
+timing models and the resolved constraints, which follow the ECO's clock
+tree and repairs. The abstract and the scan chains are unchanged, since
+the ECO keeps every port, pin and chain. The crossing bounds of the
 block's constraints are not in the models. For hold at the chip level,
 flat timing with the netlist and SPEF of the block is the reference, and
 hold inside the block reads a few picoseconds worse there than in the
@@ -145,12 +157,12 @@ table below.
    =====================================  ===========  ===========  ===========
    figure                                 slow, aged   typical      fast
    =====================================  ===========  ===========  ===========
-   ``core_clk`` deepest sink, own report  1.576 ns     not run      0.654 ns
-   ``core_clk`` skew, every sink          0.083 ns     not run      0.078 ns
-   ``core_clk`` mean register arrival     1.428 ns     0.879 ns     0.585 ns
+   ``core_clk`` deepest sink, own report  1.856 ns     not run      0.783 ns
+   ``core_clk`` skew, every sink          0.521 ns     not run      0.220 ns
+   ``core_clk`` mean register arrival     1.497 ns     0.930 ns     0.627 ns
    ``ring_clk`` mean register arrival     0.664 ns     0.410 ns     0.275 ns
-   ``core_clk`` insertion, model          1.407 ns     0.869 ns     0.598 ns
-   ``ring_clk`` insertion, model          0.570 ns     0.356 ns     0.248 ns
+   ``core_clk`` insertion, model          1.681 ns     1.045 ns     0.725 ns
+   ``ring_clk`` insertion, model          0.571 ns     0.356 ns     0.248 ns
    ``core_clk`` pin capacitance, model    23.9 fF      24.2 fF      24.7 fF
    ``ring_clk`` pin capacitance, model    31.7 fF      31.1 fF      30.8 fF
    =====================================  ===========  ===========  ===========
@@ -165,15 +177,21 @@ with no driving cell.
 The chip shares one clock root between the four engines and the stacker,
 and every sink of the five must stay within 2.7 ns of insertion delay and
 0.6 ns of skew at the slow (aged) and the fast corner. The block takes
-1.576 ns of the 2.7 ns and 0.083 ns of the 0.6 ns at the slow corner. The
+1.856 ns of the 2.7 ns and 0.521 ns of the 0.6 ns at the slow corner
+(0.083 ns in release 1.1). The skew comes from the ECO's gated registers:
+each gate was hung on an existing net of the tree, and the net that the
+ECO chose left the registers of three gates up to 0.29 ns early in the ECO
+stage's estimate (``runs/19_power_eco.rst``). The
 chip's root and its branch to each engine must therefore:
 
-* reach each engine's ``core_clk`` pin within 1.12 ns (2.7 ns less
-  1.576 ns) at the slow corner, so that the deepest sink stays within
+* reach each engine's ``core_clk`` pin within 0.84 ns (2.7 ns less
+  1.856 ns) at the slow corner, so that the deepest sink stays within
   2.7 ns;
 * arrive at the five clock pins within 0.6 ns less the largest skew inside
-  a block (0.083 ns here, and the stacker's own) of each other, at both
-  corners, with the fast corner's smaller insertion (0.654 ns) in mind;
+  a block (0.521 ns here, and the stacker's own) of each other, that is
+  within 0.079 ns at the slow corner and 0.38 ns at the fast corner, with
+  the fast corner's smaller insertion (0.783 ns) in mind. This is tight
+  for a shared root (open item 11);
 * keep the clock pin slew near that of ``sg13g2_buf_2`` on these pins
   (the block's tree was signed off behind that driver).
 
@@ -215,19 +233,19 @@ glitches (``runs/13_current_density.rst``).
    ==================  =========  ========================
    activity            power      current of each rail
    ==================  =========  ========================
-   workload            24.47 mW     20.4 mA
-   bound               177.7 mW     148 mA
+   workload            21.91 mW     18.3 mA
+   bound               181.2 mW     151 mA
    ==================  =========  ========================
 
 The static drop inside the block, with ideal supplies at its TopMetal1
 pins, is 0.047 % (0.56 mV, ``VSS``) of the supply at the workload. The specification allows 3 %
 per rail for the whole chip, and the drops of the levels add, so the chip's
 grid and bumps may take the rest (about 2.9 %). At the bound activity
-the block's drop scales with its current, about 7.3 times the workload's.
+the block's drop scales with its current, about 8.3 times the workload's.
 
 The current density of the block's grid and clock trunks is checked against
 the kit's limits by ``make check-em`` (least margin 3.7 on the grid
-and 17.7 on the trunks at the bound activity). Those
+and 12.0 on the trunks at the bound activity, on the ECO's layout). Those
 limits hold for 11 years at 105 C, not for the grade's 15 years at 125 C
 (open item 8).
 
@@ -241,7 +259,10 @@ Every register of the block is a scan flop on one of twelve chains. Chains
 0 to 10 hold ``core_clk`` registers (385 or 386 flops each) and chain 11 the
 ``ring_clk`` registers (328 flops). The memory test's flops are on the
 chains like every other register. The chains need no lockup latch, because
-no chain mixes clocks. ``views/ubr_engine.scan`` lists every chain flop by
+no chain mixes clocks. The 19 clock gates of release 1.2 take ``scan_en``
+as their test enable, so every gated flop is clocked while the chains
+shift; the ECO moved no flop between chains, and the chain file is that of
+release 1.1. ``views/ubr_engine.scan`` lists every chain flop by
 flop from the scan input, with the number of inversions along it, generated
 from the routed netlist by ``make views``.
 
@@ -266,6 +287,15 @@ specification, 8). A test runs March C- on a solid and a checkerboard
 background and then checks every write-mask bit, 7,936 accesses to each
 memory at the core clock, and takes at most 7,957 core cycles, 59.84 us at
 133 MHz. The memory contents are lost.
+
+While a test runs, the block draws 35.7 mW at the typical corner, 19.8 mW
+of it in the macros, which are accessed on every cycle (run 40: ``make
+test-power`` on the ECO's layout, 2,000 core cycles of March accesses, in
+the layout tool's power engine; 35.3 mW on release 1.1). Four engines
+tested at once from one start signal draw about 143 mW, against about
+88 mW in the workload. The figure has no target; it rests on independent
+enable duties of the macros, which an estimate from the Liberty tables
+puts about 4 mW low for each engine (``runs/18_power_split.rst``).
 
 In production the tester starts the test with the ``mbist_start`` pin and
 reads the ``mbist_done`` and ``mbist_fail`` pins, which need no ring
@@ -392,6 +422,26 @@ reason.
 9. The outline was frozen at 52% utilization at placement start, and the
    memory test fills it to 54.08%, within the 55% that the block plan
    (7.1) allows changes after freeze.
-10. The workload's power rose from 21.48 to 24.47 mW with the memory test,
-    partly because the compare registers of each memory follow the read
-    data in every cycle, also outside a test. Their enable was not gated.
+10. The workload's power rose from 21.48 to 24.47 mW with the memory test
+    in release 1.1. The ECO of release 1.2 brings it to 21.91 mW, within
+    its goal of 22.0 mW, by clock gates on the test registers and on the
+    memories' address and write data registers. The figure comes from
+    sign-off's power engine; the layout tool gives a static scan flop half
+    of that clock pin power (``runs/18_power_split.rst``).
+11. Release 1.2 is not signed off. Sign-off's proof of the ECO's netlist
+    against the resynthesized netlist of the patched RTL leaves 104 MAC
+    product registers undecided, because the ECO keeps release 1.1's
+    multipliers and the new synthesis maps them anew; the row is a fault
+    of the tool in the pending list. The equivalence tool proves the ECO's
+    netlist equal to the patched RTL, and sign-off's RTL check passes.
+12. The block's ``core_clk`` skew is 0.521 ns at the slow corner (limit
+    0.6 ns), from the ECO's gated registers, which leaves the chip's root
+    0.079 ns between the engines' clock pins (section 3).
+13. No pattern run exercises the clock gates' enables in scan capture, and
+    the memory test has no check that each memory was selected. A stuck
+    enable of one wrapper's test gate can leave that memory untested while
+    the test passes, and no test of the project shows it (review case G1).
+    Scan patterns of the chip's test program must cover the enables.
+14. The six ``A_BIST_EN`` pins are timed with the setup and hold values of
+    ``A_BIST_MEN``, since the memories' Liberty and data sheets give none
+    for ``A_BIST_EN`` (``runs/excerpts/eco_a_bist_en.txt``).

@@ -32,3 +32,13 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 31,16_memory_test.rst,sign-off (function),SIGNOFF PARTIAL with design bench coverage mutants and gatesim passing (twelve runs; 30 of 30 and 20 of 20 mutants),not timed,not timed,not timed,not run,not run,not counted,not counted
 32,16_memory_test.rst,sign-off (record),SIGNOFF PASS with 31 checks and the record written; own checks all pass,0.929,0.000,0.075,0,0,35279,587416
 33,17_release.rst,release,SIGNOFF PASS with the release bars (make release from an emptied build in the project folder at ba69f9c; lock and rebuilt pass; 11 of 11 faults caught); own checks all pass,0.929,0.000,0.075,0,0,35279,587416
+34,18_power_split.rst,sign-off (power),power of release 1.0 rebuilt at 048d053 alone and split by unit and class against release 1.1: +2.99 mW (1.44 in test register clock pins),not timed,not timed,not timed,not run,not run,33948,551325
+35,19_power_eco.rst,ECO GDS and sign-off (power),7 clock gates (controller and test slices): 22.85 mW; gates on their old leaves gave 0.847 ns of skew,not recorded,not recorded,not recorded,not run,not recorded,not counted,not counted
+36,19_power_eco.rst,ECO GDS,7 gates moved up their branch: skew 0.259 ns and macros 0.095 ns from the mean (ECO stage's estimate),not recorded,not recorded,not recorded,not run,not recorded,not counted,not counted
+37,19_power_eco.rst,ECO GDS,19 gates moved up with a wire to the gate: macros 0.147 ns from the mean (ECO stage's estimate),not recorded,not recorded,not recorded,not run,not recorded,not counted,not counted
+38,19_power_eco.rst,ECO GDS and sign-off,19 gates through a tap buffer: 21.87 mW; every sign-off check passed but equiv (104 MAC product registers undecided),not recorded,not recorded,0.043,not run,0,not counted,not counted
+39,20_release.rst,ECO sign-off (record),tap buffers sized; SIGNOFF FAIL on the thinned-grid fault's build alone with equiv open on its pending row; record written; own checks and ECO equivalence pass; 21.91 mW,0.925,0.000,0.043,0,0,35750,595051
+40,20_release.rst,sign-off (faults and power),ECO faults alone after the fault's build was mended: 10 of 10; power split of the ECO against release 1.1 (-2.56 mW); 35.73 mW in a memory test window,0.925,0.000,0.043,0,not run,35750,595051
+41,20_release.rst,ECO GDS (trial),tap search over the whole branch: own clock report 0.474 ns of skew slow and 0.281 ns fast; not kept,0.825 (ECO stage),not recorded,not recorded,not run,not run,not counted,not counted
+42,20_release.rst,release,make release at d956f15: release 1.1 SIGNOFF PASS (figures equal to run 33); ECO SIGNOFF FAIL on equiv alone (pending tool row under the release bars; lock frozen and rebuilt pass; 10 of 10 faults); own checks and ECO equivalence pass on both layouts,0.925,0.000,0.043,0,0,35750,595051
+43,20_release.rst,simulation,memory test restart bench: 18 tests pass on the patched RTL; the frozen RTL and the ECO's routed netlist; a copy without request in the controller gate's enable fails it; a copy without test_fail in the 256x32 test gates passes it and the locked bench,not timed,not timed,not timed,not run,not run,not counted,not counted
