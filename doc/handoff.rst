@@ -25,10 +25,11 @@ open (section 8).
 1 Views
 =======
 
-``make views`` writes the views of the signed-off database into
-``build/views/`` with a SHA-256 list of them. The small views are committed
-in ``views/`` and sign-off holds each to the rebuilt one. The views are
-given in the table below.
+``make eco-views`` writes the views of the ECO's routed database into
+``build/eco/views/`` with a SHA-256 list of them (``make views`` does the
+same for release 1.1). The small views of the ECO are committed in
+``views/``, and the ECO's sign-off holds each to the rebuilt one. The views
+are given in the table below.
 
 .. table:: Views
 
@@ -191,7 +192,7 @@ chip's root and its branch to each engine must therefore:
   a block (0.521 ns here, and the stacker's own) of each other, that is
   within 0.079 ns at the slow corner and 0.38 ns at the fast corner, with
   the fast corner's smaller insertion (0.783 ns) in mind. This is tight
-  for a shared root (open item 11);
+  for a shared root (open item 12);
 * keep the clock pin slew near that of ``sg13g2_buf_2`` on these pins
   (the block's tree was signed off behind that driver).
 
@@ -264,7 +265,7 @@ as their test enable, so every gated flop is clocked while the chains
 shift; the ECO moved no flop between chains, and the chain file is that of
 release 1.1. ``views/ubr_engine.scan`` lists every chain flop by
 flop from the scan input, with the number of inversions along it, generated
-from the routed netlist by ``make views``.
+from the routed netlist by ``make eco-views``.
 
 5.2 Tester
 ----------
