@@ -257,12 +257,21 @@ Every test ended at S + 7,944. The copy without ``request`` fails every
 start, the first after reset too, so it shows that the bench catches a
 gate that never opens, not a fault of the first cycle after closing alone.
 The copy without ``test_fail`` is not caught by any run. The equivalence
-tool, with that copy's synthesized netlist against the patched RTL, found
-the five wrappers' gate enables different (``NOT-EQUIVALENT``), from
-register states that it may choose freely. ``test_fail`` is set by a
-test's last failing read and cleared one edge later, while
-``test_hold_pin`` still holds the gate open, so the term may be
-redundant; no proof of that was made.
+tool compared that copy's synthesized netlist with the patched RTL twice.
+From free power-up states it found the five wrappers' gate enables
+different. From the core and ring resets (mode ``reset``, eight reset
+cycles) it found ``u_coef_b1_lo.u_macro.A_BIST_DIN[1]`` different in
+frame 3, with ``core_rst_n`` still low, so from power-up values before the
+reset has passed its synchronizer, at a data pin of a test port that is
+not selected. The same run on the copy without ``test_hold_pin`` found
+``u_ramp.u_macro.A_BIST_EN`` different, which the locked bench also
+catches. In normal use ``test_fail`` is set by a test's last failing read
+and cleared one edge later, while ``test_hold_pin`` still holds the gate
+open. The term matters when ``scan_mode`` stops a test at a failing read,
+and the interface specification (8.5) leaves the results undefined from
+then until the next core reset, which clears the flag. The copy is
+therefore taken as equivalent within the specified use, by reasoning and
+without a proof.
 
 8 Not run
 =========

@@ -41,4 +41,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 40,20_release.rst,sign-off (faults and power),ECO faults alone after the fault's build was mended: 10 of 10; power split of the ECO against release 1.1 (-2.56 mW); 35.73 mW in a memory test window,0.925,0.000,0.043,0,not run,35750,595051
 41,20_release.rst,ECO GDS (trial),tap search over the whole branch: own clock report 0.474 ns of skew slow and 0.281 ns fast; not kept,0.825 (ECO stage),not recorded,not recorded,not run,not run,not counted,not counted
 42,20_release.rst,release,make release at d956f15: release 1.1 SIGNOFF PASS (figures equal to run 33); ECO SIGNOFF FAIL on equiv alone (pending tool row under the release bars; lock frozen and rebuilt pass; 10 of 10 faults); own checks and ECO equivalence pass on both layouts,0.925,0.000,0.043,0,0,35750,595051
-43,20_release.rst,simulation,memory test restart bench: 18 tests pass on the patched RTL; the frozen RTL and the ECO's routed netlist; a copy without request in the controller gate's enable fails it; a copy without test_fail in the 256x32 test gates passes it and the locked bench,not timed,not timed,not timed,not run,not run,not counted,not counted
+43,20_release.rst,simulation,memory test restart bench: 18 tests pass on the patched RTL; the frozen RTL and the ECO's routed netlist; a copy without request in the controller gate's enable fails it; a copy without test_fail in the 256x32 test gates passes it and the locked bench and differs in the equivalence tool only from power-up values,not timed,not timed,not timed,not run,not run,not counted,not counted
