@@ -552,7 +552,7 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
-        eco-restart-test eco-restart-fault
+        eco-restart-test eco-restart-fault eco-capture-fault equivalence-netlist
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -694,6 +694,41 @@ eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) tests/eco/ubr_gate_restart_tb.sv 
 	grep -q "^RESTART FAIL" $(RESTART_FAULT_DIR)/simulation.log || \
 	  (echo "RESTART FAULT FAIL: the run reached no verdict"; exit 1)
 	@echo "RESTART FAULT CAUGHT"
+
+# Capture through the gated registers in the equivalence tool. make
+# eco-equivalence holds only scan_en low, so scan_mode is free. This run
+# gives the tool a copy of the ECO's routed netlist whose controller gate
+# has lost its scan_mode term (scan_mode and done), a change seen in scan
+# capture alone, and passes only when the tool reports a difference. It
+# ends without an answer, since the changed register reaches a port only
+# through the scan chains, which the proof leaves out, so it stands as a
+# listed miss.
+CAPTURE_FAULT_DIR  := $(ECO)/capture_fault
+CAPTURE_FAULT_CELL ?= eco_26797
+CAPTURE_FAULT_PIN  ?= A1
+
+eco-capture-fault: $(ECO_FLOW)/9_final.v $(ECO_FLOW)/1_synth.v $(ECO_RTL) tests/faults/damage.py
+	rm -rf $(CAPTURE_FAULT_DIR)
+	mkdir -p $(CAPTURE_FAULT_DIR)
+	cp $(ECO_FLOW)/9_final.v $(CAPTURE_FAULT_DIR)/9_final.v
+	grep -q "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) (.$(CAPTURE_FAULT_PIN)(eco_.*_)," $(CAPTURE_FAULT_DIR)/9_final.v || \
+	  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) is not the gate's scan_mode term"; exit 1)
+	grep -A1 "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) " $(CAPTURE_FAULT_DIR)/9_final.v | grep -q 'u_mbist.done ' || \
+	  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) does not read u_mbist.done"; exit 1)
+	$(PYTHON) tests/faults/damage.py tie-pin $(CAPTURE_FAULT_DIR)/9_final.v $(CAPTURE_FAULT_CELL) $(CAPTURE_FAULT_PIN) 0
+	if $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" EQUIV_DIR=$(CAPTURE_FAULT_DIR)/equivalence \
+	    EQUIV_NETLIST=$(CAPTURE_FAULT_DIR)/9_final.v -o $(ECO_FLOW)/1_synth.v \
+	    equivalence-netlist > $(CAPTURE_FAULT_DIR)/equivalence.txt 2>&1; then \
+	  tail -1 $(CAPTURE_FAULT_DIR)/equivalence.txt; echo "CAPTURE FAULT MISSED"; exit 1; fi
+	grep "^EQUIVALENCE FAIL: .* differs from the RTL at" $(CAPTURE_FAULT_DIR)/equivalence.txt || \
+	  (tail -3 $(CAPTURE_FAULT_DIR)/equivalence.txt; echo "CAPTURE FAULT FAIL: the run reached no verdict"; exit 1)
+	@echo "CAPTURE FAULT CAUGHT"
+
+# Equivalence of any netlist, named in EQUIV_NETLIST, with the RTL
+EQUIV_NETLIST ?=
+equivalence-netlist:
+	$(if $(EQUIV_NETLIST),,$(error EQUIV_NETLIST names no netlist))
+	$(call equivalence_check,$(EQUIV_NETLIST))
 
 # ============================================================================
 # Power while a memory test runs
