@@ -552,7 +552,8 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
-        eco-restart-test eco-restart-fault eco-capture-fault equivalence-netlist
+        eco-restart-test eco-restart-fault eco-capture-fault equivalence-netlist \
+        eco-capture-coverage eco-capture-coverage-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -647,6 +648,7 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 	$(ECO_SIGNOFF) --out $(ECO)/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(ECO_MAKE) -k checks report-test-inputs || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-capture-coverage || status=1; \
 	exit $$status
 
 $(ECO)/views/SHA256SUMS: $(ECO_OUTPUTS)
@@ -694,6 +696,32 @@ eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) tests/eco/ubr_gate_restart_tb.sv 
 	grep -q "^RESTART FAIL" $(RESTART_FAULT_DIR)/simulation.log || \
 	  (echo "RESTART FAULT FAIL: the run reached no verdict"; exit 1)
 	@echo "RESTART FAULT CAUGHT"
+
+# Stuck-at faults in the enables of the ECO's clock gates, tested by one
+# scan capture cycle of random patterns with scan_mode high and scan_en
+# low. A fault that no pattern detects passes only with a proof that the
+# held ports make it untestable. A copy of the routed netlist with one
+# test gate's enable tied high must fail, since that gate's enable fault
+# is then redundant.
+CAPTURE_DIR      := $(ECO)/capture_coverage
+CAPTURE_GATES    := u_mbist.u_gate.u_cell u_*.u_address_gate.u_cell u_*.u_data_gate.u_cell u_*.u_test_gate.u_cell
+CAPTURE_PATTERNS := 4096
+CAPTURE_RUN = $(PYTHON) scripts/capture_faults.py $(1) $(firstword $(SLOW_LIBS)) $(2) \
+  --patterns $(CAPTURE_PATTERNS) --seed 1 --gates $(CAPTURE_GATES)
+
+eco-capture-coverage: $(ECO_FLOW)/9_final.v scripts/capture_faults.py
+	mkdir -p $(CAPTURE_DIR)
+	$(call CAPTURE_RUN,$<,$(CAPTURE_DIR)/report.txt)
+
+eco-capture-coverage-fault: $(ECO_FLOW)/9_final.v scripts/capture_faults.py tests/faults/damage.py
+	mkdir -p $(CAPTURE_DIR)
+	cp $< $(CAPTURE_DIR)/tied_gate.v
+	$(PYTHON) tests/faults/damage.py tie-pin $(CAPTURE_DIR)/tied_gate.v u_ramp.u_test_gate.u_cell GATE 1
+	if $(call CAPTURE_RUN,$(CAPTURE_DIR)/tied_gate.v,$(CAPTURE_DIR)/tied_gate.txt); then \
+	  echo "CAPTURE COVERAGE FAULT MISSED"; exit 1; fi
+	grep -q "^u_ramp.u_test_gate.u_cell/GATE *stuck-at-1 .* redundant" $(CAPTURE_DIR)/tied_gate.txt || \
+	  (tail -1 $(CAPTURE_DIR)/tied_gate.txt; echo "CAPTURE COVERAGE FAULT FAIL: the tied enable is not reported"; exit 1)
+	@echo "CAPTURE COVERAGE FAULT CAUGHT"
 
 # Capture through the gated registers in the equivalence tool. make
 # eco-equivalence holds only scan_en low, so scan_mode is free. This run
