@@ -482,8 +482,11 @@ All are listed in the table below.
        ``done`` is set, which ``scan_mode`` clears. In capture the enables
        then follow scanned registers.
      - Scan shift simulation of the ECO's netlist, with the planted fault
-       of a new gate's test enable tied low. No pattern run tests the
-       enables in capture, and the test has no check that each memory was
+       of a new gate's test enable tied low. ``make eco-capture-coverage``
+       simulates one capture cycle of random patterns with every stuck-at
+       fault of the 19 gates' enables, and every fault of the test gates'
+       enables but those on ``scan_mode`` and the bypassed reset stage is
+       detected. The memory test has no check that each memory was
        selected (open item).
    * - G2
      - The trees below the new gates were routed as leaf nets, on Metal1 to
@@ -524,7 +527,12 @@ All are listed in the table below.
      - Every gate takes ``scan_en`` as its test enable, and the ECO moves
        no register between chains.
      - Scan shift simulation and chain trace of the ECO's netlist, and the
-       placed-design check of the chains. Capture is not simulated.
+       placed-design check of the chains. Capture through the gates:
+       ``make eco-capture-coverage`` detects 272 of the enables' 288
+       stuck-at faults and proves the other 16 untestable in capture
+       (``scan_mode``, the table write term of the address and data gates,
+       and the bypassed reset stage). The equivalence run does not show
+       capture (``make eco-capture-fault`` ends without an answer).
    * - G6
      - A core reset and a rise of ``scan_mode`` during a test.
      - high

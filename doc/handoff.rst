@@ -438,11 +438,15 @@ reason.
 12. The block's ``core_clk`` skew is 0.521 ns at the slow corner (limit
     0.6 ns), from the ECO's gated registers, which leaves the chip's root
     0.079 ns between the engines' clock pins (section 3).
-13. No pattern run exercises the clock gates' enables in scan capture, and
-    the memory test has no check that each memory was selected. A stuck
-    enable of one wrapper's test gate can leave that memory untested while
-    the test passes, and no test of the project shows it (review case G1).
-    Scan patterns of the chip's test program must cover the enables.
+13. The memory test has no check that each memory was selected. A stuck
+    enable of a wrapper's test gate is found by scan capture instead: a
+    random-pattern fault simulation of one capture cycle detects 272 of
+    the 288 stuck-at faults of the new gates' enables and proves the
+    other 16 untestable in capture (``runs/21_capture_and_retry.rst``).
+    Those 16 include the address and data gates' table write term, which
+    ``scan_mode`` blocks, so a functional pattern must cover it. The
+    project writes no pattern set for the tester, and the chip's test
+    program must cover the enables.
 14. The six ``A_BIST_EN`` pins are timed with the setup and hold values of
     ``A_BIST_MEN``, since the memories' Liberty and data sheets give none
     for ``A_BIST_EN`` (``runs/excerpts/eco_a_bist_en.txt``).

@@ -42,3 +42,8 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 41,20_release.rst,ECO GDS (trial),tap search over the whole branch: own clock report 0.474 ns of skew slow and 0.281 ns fast; not kept,0.825 (ECO stage),not recorded,not recorded,not run,not run,not counted,not counted
 42,20_release.rst,release,make release at d956f15: release 1.1 SIGNOFF PASS (figures equal to run 33); ECO SIGNOFF FAIL on equiv alone (pending tool row under the release bars; lock frozen and rebuilt pass; 10 of 10 faults); own checks and ECO equivalence pass on both layouts,0.925,0.000,0.043,0,0,35750,595051
 43,20_release.rst,simulation,memory test restart bench: 18 tests pass on the patched RTL; the frozen RTL and the ECO's routed netlist; a copy without request in the controller gate's enable fails it; a copy without test_fail in the 256x32 test gates passes it and the locked bench and differs in the equivalence tool only from power-up values,not timed,not timed,not timed,not run,not run,not counted,not counted
+44,21_capture_and_retry.rst,sign-off (equiv),equiv of the ECO tried again after the sign-off command was installed anew: 104 MAC product registers undecided as in runs 39 and 42,not timed,not timed,not timed,not run,not run,not counted,not counted
+45,21_capture_and_retry.rst,equivalence,ECO's routed netlist without the controller gate's scan_mode term: the equivalence tool gives no answer (exit 2); listed miss,not timed,not timed,not timed,not run,not run,not counted,not counted
+46,21_capture_and_retry.rst,equivalence (trial),mode reset by hand: the unchanged netlist proved equal and the damaged copy again without an answer,not timed,not timed,not timed,not run,not run,not counted,not counted
+47,21_capture_and_retry.rst,fault simulation (trial),capture faults of the 19 gate enables with both raw resets held high: 259 of 288 detected and 29 undetected,not timed,not timed,not timed,not run,not run,not counted,not counted
+48,21_capture_and_retry.rst,fault simulation,make eco-capture-coverage: 272 of 288 detected and 16 proved untestable in capture; the copy with a test gate's enable tied high fails,not timed,not timed,not timed,not run,not run,not counted,not counted
