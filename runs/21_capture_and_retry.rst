@@ -117,16 +117,16 @@ The untestable faults are given in the table below.
                                                 bypassed in test mode
    ===================================  ======  ==========================================
 
-Every fault of the six test gates' enables but those on ``scan_mode``
-and ``delay[1]`` is detected, so a stuck test gate enable is found by scan
+Every fault of the six test gates' enables but those on ``scan_mode`` and
+``delay[1]`` is detected, so a stuck test gate enable is found by scan
 capture. The copy with ``u_ramp.u_test_gate.u_cell`` tied high fails the
 run with ``GATE`` stuck-at-1 redundant (``make
-eco-capture-coverage-fault``). With only four patterns the same run fails with 154 faults undetected and
-no proof, while the proof still finds the same 16 untestable, so it does
-not take a testable fault for an untestable one there. In run 47 a brute-
-force re-simulation of 1,232 faults gave the same detections as the event-
-driven one, and every cell function was compared with its Liberty truth
-table.
+eco-capture-coverage-fault``). With only four patterns the same run fails
+with 154 faults undetected and no proof, while the proof still finds the
+same 16 untestable, so it does not take a testable fault for an untestable
+one there. In run 47 a brute- force re-simulation of 1,232 faults gave the
+same detections as the event- driven one, and every cell function was
+compared with its Liberty truth table.
 
 4 Not run
 =========
