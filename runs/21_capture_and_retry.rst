@@ -124,8 +124,8 @@ run with ``GATE`` stuck-at-1 redundant (``make
 eco-capture-coverage-fault``). With only four patterns the same run fails
 with 154 faults undetected and no proof, while the proof still finds the
 same 16 untestable, so it does not take a testable fault for an untestable
-one there. In run 47 a brute- force re-simulation of 1,232 faults gave the
-same detections as the event- driven one, and every cell function was
+one there. In run 47 a brute-force re-simulation of 1,232 faults gave the
+same detections as the event-driven one, and every cell function was
 compared with its Liberty truth table.
 
 4 Not run
