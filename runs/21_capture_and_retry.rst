@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===========================================================
-Runs 44 to 48: equivalence retry, scan capture of the gates
+Runs 44 to 49: equivalence retry, scan capture of the gates
 ===========================================================
 
 These runs tried the pending ``equiv`` row of the ECO again after the
@@ -29,6 +29,8 @@ changed the ECO's layout, so the figures of run 42 stand.
                      and on a copy with one test gate's enable tied high
    48   ``47a0e92``  ``make eco-capture-coverage`` and ``make
                      eco-capture-coverage-fault``
+   49   none         the check of run 44 with ``patience = 4`` added to the
+                     ECO's configuration in the working tree, not kept
    ===  ===========  ========================================================
 
 1 Equivalence retry (run 44)
@@ -49,8 +51,12 @@ synthesis repeats and does not depend on the path. The patched copy's
 netlist differs in the MAC too, although the MAC's RTL is unchanged.
 Synthesis maps the flat design as a whole, and with the patch its
 estimate moved (0.08 ns of slack with the latest path in ``u_power``
-before, 0.12 ns with it in ``u_mac`` after). The row stays in
-``signoff/pending`` with its reason unchanged.
+before, 0.12 ns with it in ``u_mac`` after).
+
+Run 49 gave the check four times its time-outs (``patience = 4``). It took
+2,472 seconds and left the same 104 registers undecided, so the setting
+was taken out again. The row stays in ``signoff/pending`` with its reason
+unchanged.
 
 2 Scan capture in the equivalence tool (runs 45 and 46)
 =======================================================

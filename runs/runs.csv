@@ -47,3 +47,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 46,21_capture_and_retry.rst,equivalence (trial),mode reset by hand: the unchanged netlist proved equal and the damaged copy again without an answer,not timed,not timed,not timed,not run,not run,not counted,not counted
 47,21_capture_and_retry.rst,fault simulation (trial),capture faults of the 19 gate enables with both raw resets held high: 259 of 288 detected and 29 undetected,not timed,not timed,not timed,not run,not run,not counted,not counted
 48,21_capture_and_retry.rst,fault simulation,make eco-capture-coverage: 272 of 288 detected and 16 proved untestable in capture; the copy with a test gate's enable tied high fails,not timed,not timed,not timed,not run,not run,not counted,not counted
+49,21_capture_and_retry.rst,sign-off (equiv trial),equiv of the ECO with patience = 4: 2472 s and the same 104 undecided MAC registers; setting not kept,not timed,not timed,not timed,not run,not run,not counted,not counted
