@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===========================================================
-Runs 44 to 49: equivalence retry, scan capture of the gates
+Runs 44 to 50: equivalence retry, scan capture, release run
 ===========================================================
 
 These runs tried the pending ``equiv`` row of the ECO again after the
@@ -31,6 +31,7 @@ changed the ECO's layout, so the figures of run 42 stand.
                      eco-capture-coverage-fault``
    49   none         the check of run 44 with ``patience = 4`` added to the
                      ECO's configuration in the working tree, not kept
+   50   ``3aac01a``  ``make release`` in a checkout beside the locked limits
    ===  ===========  ========================================================
 
 1 Equivalence retry (run 44)
@@ -134,7 +135,19 @@ one there. In run 47 a brute-force re-simulation of 1,232 faults gave the
 same detections as the event-driven one, and every cell function was
 compared with its Liberty truth table.
 
-4 Not run
+4 Release run (run 50)
+======================
+
+``make release`` at ``3aac01a`` took 92 minutes and ended as run 42::
+
+  SIGNOFF PASS ubr_engine: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF FAIL ubr_engine_eco (not signed off): 32 passed; failed: equiv;
+  not applicable: levels
+
+The own checks and the equivalence tool passed on both layouts, and the
+capture check ran inside ``make eco-signoff`` with the result of run 48.
+
+5 Not run
 =========
 
 The faults are stuck-at faults on nets, with no other pin faults of a

@@ -48,3 +48,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 47,21_capture_and_retry.rst,fault simulation (trial),capture faults of the 19 gate enables with both raw resets held high: 259 of 288 detected and 29 undetected,not timed,not timed,not timed,not run,not run,not counted,not counted
 48,21_capture_and_retry.rst,fault simulation,make eco-capture-coverage: 272 of 288 detected and 16 proved untestable in capture; the copy with a test gate's enable tied high fails,not timed,not timed,not timed,not run,not run,not counted,not counted
 49,21_capture_and_retry.rst,sign-off (equiv trial),equiv of the ECO with patience = 4: 2472 s and the same 104 undecided MAC registers; setting not kept,not timed,not timed,not timed,not run,not run,not counted,not counted
+50,21_capture_and_retry.rst,release,make release at 3aac01a: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone; own checks; equivalence and capture coverage pass,0.925,0.000,0.043,0,0,35750,595051
