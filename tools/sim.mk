@@ -128,6 +128,18 @@ $(SIM_CMD) --timescale 1ns/1ps $(1) $(BENCH_MODELS) tests/eco/ubr_gate_restart_t
 endef
 
 # ----------------------------------------------------------------------------
+# Memory test starts over the ring against the status copies, on RTL
+# ----------------------------------------------------------------------------
+
+# $(1) design files, package first, $(2) output folder, $(3) plusargs
+define count_window_simulation
+$(SIM_CMD) --timescale 1ns/1ps $(1) $(BENCH_MODELS) tests/eco/ubr_count_window_tb.sv \
+  --top ubr_count_window_tb $(3) > $(2)/simulation.log 2>&1; status=$$?; \
+  grep -v "warning:" $(2)/simulation.log; \
+  test $$status -eq 0 && grep -q "^COUNT WINDOW PASS" $(2)/simulation.log
+endef
+
+# ----------------------------------------------------------------------------
 # Memory test run on a netlist, dumped over a window
 # ----------------------------------------------------------------------------
 
