@@ -552,8 +552,8 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
-        eco-restart-test eco-restart-fault eco-capture-fault equivalence-netlist \
-        eco-capture-coverage eco-capture-coverage-fault
+        eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-fault eco-capture-fault \
+        equivalence-netlist eco-capture-coverage eco-capture-coverage-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -696,6 +696,44 @@ eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) tests/eco/ubr_gate_restart_tb.sv 
 	grep -q "^RESTART FAIL" $(RESTART_FAULT_DIR)/simulation.log || \
 	  (echo "RESTART FAULT FAIL: the run reached no verdict"; exit 1)
 	@echo "RESTART FAULT CAUGHT"
+
+# Memory test starts over the ring on the patched copy. Each of 188 trials
+# resets both domains, writes MBIST_CTRL at one of 47 core clock phases and
+# 4 positions in the status copy period, and sends NCO writes and STATUS
+# reads behind it. No write behind the start may be accepted, and
+# ERROR.dropped must stay clear. COUNT_WINDOW_RTL takes other design files,
+# package first, such as the frozen RTL, and COUNT_WINDOW_ARGS the bench's
+# plusargs.
+COUNT_WINDOW_RTL  ?= $(ECO_RTL)
+COUNT_WINDOW_DIR  ?= $(ECO)/count_window
+COUNT_WINDOW_ARGS ?=
+
+eco-count-window-test: $(ECO_RTL) $(COUNT_WINDOW_RTL) tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+	mkdir -p $(COUNT_WINDOW_DIR)
+	$(call count_window_simulation,$(COUNT_WINDOW_RTL),$(COUNT_WINDOW_DIR),$(COUNT_WINDOW_ARGS))
+
+# The same run on a copy of the patched RTL whose count of a MBIST_CTRL
+# write steps one core cycle before the test's outcome. It passes only when
+# the bench itself reports the fault, so a copy that does not build counts
+# as a failure. The copy runs at a 12 ns core clock, because at 7.52 ns no
+# status copy meets that cycle at any phase: the write executes four core
+# edges and a copy is captured three core edges after a ring edge, and
+# copies are three ring cycles apart.
+COUNT_WINDOW_PATCH      ?= tests/eco/early_count.patch
+COUNT_WINDOW_FAULT_ARGS ?= +core_period_ns=12
+COUNT_WINDOW_FAULT_DIR := $(ECO)/count_window_fault
+COUNT_WINDOW_FAULT_RTL := $(addprefix $(COUNT_WINDOW_FAULT_DIR)/src/,$(RTL_FILES))
+
+eco-count-window-fault: $(ECO_RTL) $(COUNT_WINDOW_PATCH) tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+	rm -rf $(COUNT_WINDOW_FAULT_DIR)
+	mkdir -p $(COUNT_WINDOW_FAULT_DIR)
+	cp -r $(ECO)/src $(COUNT_WINDOW_FAULT_DIR)/src
+	patch -s -p1 -d $(COUNT_WINDOW_FAULT_DIR)/src < $(COUNT_WINDOW_PATCH)
+	if ( $(call count_window_simulation,$(COUNT_WINDOW_FAULT_RTL),$(COUNT_WINDOW_FAULT_DIR),$(COUNT_WINDOW_FAULT_ARGS)) ); then \
+	  echo "COUNT WINDOW FAULT MISSED: $(COUNT_WINDOW_PATCH)"; exit 1; fi
+	grep -q "^COUNT WINDOW FAIL" $(COUNT_WINDOW_FAULT_DIR)/simulation.log || \
+	  (echo "COUNT WINDOW FAULT FAIL: the run reached no verdict"; exit 1)
+	@echo "COUNT WINDOW FAULT CAUGHT"
 
 # Stuck-at faults in the enables of the ECO's clock gates, tested by one
 # scan capture cycle of random patterns with scan_mode high and scan_en
