@@ -552,8 +552,8 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
-        eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-fault eco-capture-fault \
-        equivalence-netlist eco-capture-coverage eco-capture-coverage-fault
+        eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
+        eco-capture-fault equivalence-netlist eco-capture-coverage eco-capture-coverage-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -649,6 +649,7 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 	$(ECO_MAKE) -k checks report-test-inputs || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-capture-coverage || status=1; \
+	$(MAKE) --no-print-directory eco-count-window-test eco-count-window-netlist || status=1; \
 	exit $$status
 
 $(ECO)/views/SHA256SUMS: $(ECO_OUTPUTS)
@@ -711,6 +712,11 @@ COUNT_WINDOW_ARGS ?=
 eco-count-window-test: $(ECO_RTL) $(COUNT_WINDOW_RTL) tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
 	mkdir -p $(COUNT_WINDOW_DIR)
 	$(call count_window_simulation,$(COUNT_WINDOW_RTL),$(COUNT_WINDOW_DIR),$(COUNT_WINDOW_ARGS))
+
+# The same sweep on the ECO's routed netlist
+eco-count-window-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+	mkdir -p $(ECO)/count_window_netlist
+	$(call count_window_simulation,$(ECO)/src/rtl/ubr_pkg.sv $(ECO_FLOW)/9_final.v,$(ECO)/count_window_netlist,)
 
 # The same run on a copy of the patched RTL whose count of a MBIST_CTRL
 # write steps one core cycle before the test's outcome. It passes only when
