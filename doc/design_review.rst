@@ -374,13 +374,15 @@ in the table below, where ``memory_test`` is the testbench run of the test.
        (interface 5.3, 8.3). ``MBIST_CTRL`` during a test is a refused
        request. The host waits for ``STATUS.busy`` low before it reads
        the results (interface 8.6).
-     - No run covers the count window of the fix. A copy of the RTL whose
-       count steps one cycle before its outcome passes ``memory_test``,
-       because a status copy rarely meets that one-cycle window. A phase
-       sweep of ring starts against the status copies, in a change of the
-       testbench, is needed. The rest of the case is covered by
-       ``memory_test``: ring start with status reads and writes behind it,
-       and a write racing a pin start.
+     - The count window is swept by the count window bench (``make
+       eco-count-window-test``, run 52) over every order of core and ring
+       edges and four status copy positions. A copy of the RTL whose count
+       steps one cycle before its outcome passes ``memory_test``, and at
+       7.52 ns no status copy meets its window at any phase, so it also
+       passes the sweep. At a 12 ns core clock the sweep catches it (run
+       55). The rest of the case is covered by ``memory_test``: ring start
+       with status reads and writes behind it, and a write racing a pin
+       start.
    * - M2
      - ``A_BIST_EN`` has no check in the memories' Liberty, and the plan
        changed it next to accesses. The data sheet forbids any access in

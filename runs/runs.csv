@@ -49,3 +49,8 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 48,21_capture_and_retry.rst,fault simulation,make eco-capture-coverage: 272 of 288 detected and 16 proved untestable in capture; the copy with a test gate's enable tied high fails,not timed,not timed,not timed,not run,not run,not counted,not counted
 49,21_capture_and_retry.rst,sign-off (equiv trial),equiv of the ECO with patience = 4: 2472 s and the same 104 undecided MAC registers; setting not kept,not timed,not timed,not timed,not run,not run,not counted,not counted
 50,21_capture_and_retry.rst,release,make release at 3aac01a: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone; own checks; equivalence and capture coverage pass,0.925,0.000,0.043,0,0,35750,595051
+51,22_count_window.rst,sign-off (equiv),equiv of the ECO tried once more: 660 s and the same 104 undecided MAC registers,not timed,not timed,not timed,not run,not run,not counted,not counted
+52,22_count_window.rst,simulation,count window bench on the patched RTL: 188 trials pass,not timed,not timed,not timed,not run,not run,not counted,not counted
+53,22_count_window.rst,simulation,count window bench on the frozen RTL: 188 trials pass,not timed,not timed,not timed,not run,not run,not counted,not counted
+54,22_count_window.rst,simulation,count window bench on the ECO's routed netlist: 188 trials pass,not timed,not timed,not timed,not run,not run,not counted,not counted
+55,22_count_window.rst,simulation,copy counting MBIST_CTRL a cycle early: passes at 7.52 and 9 ns and 16 to 21 ns; caught at 10.1 to 15 ns (31 of 188 trials at 12 ns),not timed,not timed,not timed,not run,not run,not counted,not counted
