@@ -2,13 +2,13 @@
 .. 22_count_window.rst : count window sweep and equivalence retry
 .. ===========================================================================
 
-==================================================
-Runs 51 to 55: count window sweep, equivalence row
-==================================================
+=============================================================
+Runs 51 to 56: count window sweep, equivalence row, release
+=============================================================
 
-These runs tried the pending ``equiv`` row once more and added a bench for
-the count window of review case M1's fix. None of them changed a layout,
-so the figures of run 50 stand.
+These runs tried the pending ``equiv`` row once more, added a bench for
+the count window of review case M1's fix, and repeated the release run.
+None of them changed a layout.
 
 .. table:: Runs
 
@@ -23,6 +23,7 @@ so the figures of run 50 stand.
                      netlist
    55   ``f256dc0``  ``make eco-count-window-fault`` at core clock periods
                      from 7.52 to 21 ns (``COUNT_WINDOW_FAULT_ARGS``)
+   56   ``9a69b50``  ``make release`` in a checkout beside the locked limits
    ===  ===========  ========================================================
 
 1 Equivalence row (run 51)
@@ -124,7 +125,24 @@ Every failing trial has an NCO write accepted behind the start and
 ``ERROR.dropped`` set. None of the ``STATUS`` reads caught it, because
 they are too sparse.
 
-4 Not run
+4 Release run (run 56)
+======================
+
+``make release`` at ``9a69b50`` took 108 minutes and ended as runs 42 and
+50::
+
+  SIGNOFF PASS ubr_engine: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF FAIL ubr_engine_eco (not signed off): 32 passed; failed: equiv;
+  not applicable: levels
+
+Every figure of both sign-off reports equals the recorded one of
+``runs/signoff.csv`` to its printed digits (ECO: 21.91 mW, setup +0.925 ns,
+hold +0.043 ns, 491 cells added and 20 removed). The own checks, the
+equivalence tool (``EQUIVALENCE PASS``), the capture check (272 detected,
+16 untestable) and the count window sweep on the patched RTL and on the
+ECO's routed netlist passed on the ECO's layout.
+
+5 Not run
 =========
 
 The sweep does not race a ring start against a test started from the pin,
