@@ -553,7 +553,7 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
         eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
-        eco-capture-fault equivalence-netlist eco-capture-coverage eco-capture-coverage-fault
+        eco-count-window-race-fault eco-capture-fault equivalence-netlist eco-capture-coverage eco-capture-coverage-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -702,7 +702,10 @@ eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) tests/eco/ubr_gate_restart_tb.sv 
 # resets both domains, writes MBIST_CTRL at one of 47 core clock phases and
 # 4 positions in the status copy period, and sends NCO writes and STATUS
 # reads behind it. No write behind the start may be accepted, and
-# ERROR.dropped must stay clear. COUNT_WINDOW_RTL takes other design files,
+# ERROR.dropped must stay clear. Then 42 full tests race mbist_start against
+# the same ring start at 6 core phases, and exactly one test must run, with
+# MBIST_STATUS.refused set wherever the two requests are two or more core
+# edges apart. COUNT_WINDOW_RTL takes other design files,
 # package first, such as the frozen RTL, and COUNT_WINDOW_ARGS the bench's
 # plusargs.
 COUNT_WINDOW_RTL  ?= $(ECO_RTL)
@@ -738,6 +741,26 @@ eco-count-window-fault: $(ECO_RTL) $(COUNT_WINDOW_PATCH) tests/eco/ubr_count_win
 	if ( $(call count_window_simulation,$(COUNT_WINDOW_FAULT_RTL),$(COUNT_WINDOW_FAULT_DIR),$(COUNT_WINDOW_FAULT_ARGS)) ); then \
 	  echo "COUNT WINDOW FAULT MISSED: $(COUNT_WINDOW_PATCH)"; exit 1; fi
 	grep -q "^COUNT WINDOW FAIL" $(COUNT_WINDOW_FAULT_DIR)/simulation.log || \
+	  (echo "COUNT WINDOW FAULT FAIL: the run reached no verdict"; exit 1)
+	@echo "COUNT WINDOW FAULT CAUGHT"
+
+# The same run on a copy of the patched RTL in which a MBIST_CTRL request
+# that meets a running test is dropped without setting refused. A pin
+# request still sets it, so only the races in which the pin starts the test
+# two or more edges before the write's S can show the fault. Like the copy
+# above, it passes only when the bench itself reports the fault.
+COUNT_WINDOW_RACE_PATCH     ?= tests/eco/ring_request_ignored.patch
+COUNT_WINDOW_RACE_FAULT_DIR := $(ECO)/count_window_race_fault
+COUNT_WINDOW_RACE_FAULT_RTL := $(addprefix $(COUNT_WINDOW_RACE_FAULT_DIR)/src/,$(RTL_FILES))
+
+eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+	rm -rf $(COUNT_WINDOW_RACE_FAULT_DIR)
+	mkdir -p $(COUNT_WINDOW_RACE_FAULT_DIR)
+	cp -r $(ECO)/src $(COUNT_WINDOW_RACE_FAULT_DIR)/src
+	patch -s -p1 -d $(COUNT_WINDOW_RACE_FAULT_DIR)/src < $(COUNT_WINDOW_RACE_PATCH)
+	if ( $(call count_window_simulation,$(COUNT_WINDOW_RACE_FAULT_RTL),$(COUNT_WINDOW_RACE_FAULT_DIR),) ); then \
+	  echo "COUNT WINDOW FAULT MISSED: $(COUNT_WINDOW_RACE_PATCH)"; exit 1; fi
+	grep -q "^COUNT WINDOW FAIL" $(COUNT_WINDOW_RACE_FAULT_DIR)/simulation.log || \
 	  (echo "COUNT WINDOW FAULT FAIL: the run reached no verdict"; exit 1)
 	@echo "COUNT WINDOW FAULT CAUGHT"
 

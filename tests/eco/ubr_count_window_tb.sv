@@ -59,7 +59,25 @@ module ubr_count_window_tb;
   localparam int FRAME_WAIT  = 8;
   localparam int READY_POLLS = 6;
 
-  localparam real TIMEOUT_NS = (real'(TRIALS + 1) * TRIAL_CYCLES + 100) * 2.0 * RING_HALF;
+  // Race of a pin start against the ring start. At each of RACE_PHASES core
+  // phases a first trial raises mbist_start well after the latest edge at
+  // which the MBIST_CTRL write can execute, which places that write's S.
+  // The other trials raise the pin at RACE_OFFSETS core edges from the edge
+  // at which that first trial's mbist_done fell, which puts the pin two or
+  // more edges before the write's S, on the same edge and after it.
+  localparam int RACE_PHASES  = 6;
+  localparam int RACE_OFFSETS = 6;
+  localparam int RACE_FIRST   = -5;
+  localparam int RACE_TRIALS  = RACE_PHASES * (RACE_OFFSETS + 1);
+
+  // Memory test timing in core edges from S (interface specification, 8.4)
+  localparam int DONE_FIRST = 7941;
+  localparam int DONE_LAST  = 7957;
+  localparam int DONE_HELD  = 40;
+
+  localparam logic [11:0] ADDR_ERR_CLEAR = 12'h003;
+
+  real timeout_ns;
 
   // ==========================================================================
   // Engine
@@ -119,12 +137,30 @@ module ubr_count_window_tb;
   always @(posedge ring_clk)
     ring_cycle++;
 
+  // Core edges, and the edges after which mbist_done fell and rose
+  int core_edge = 0;
+  int done_falls [$];
+  int done_rises [$];
+  logic done_last = 1'b0;
+
+  always @(posedge core_clk)
+    core_edge++;
+
+  always @(negedge core_clk) begin
+    if (done_last === 1'b1 && mbist_done !== 1'b1)
+      done_falls.push_back(core_edge);
+    if (done_last !== 1'b1 && mbist_done === 1'b1)
+      done_rises.push_back(core_edge);
+    done_last = mbist_done;
+  end
+
   // ==========================================================================
   // Mismatches
   // ==========================================================================
 
   int    errors      = 0;
   int    trial_error = 0;
+  int    race_failed = 0;
   string first_miss  = "";
 
   function automatic void mismatch(int trial, string text);
@@ -164,7 +200,9 @@ module ubr_count_window_tb;
   end
 
   initial begin
-    #(TIMEOUT_NS);
+    timeout_ns = ((real'(TRIALS + 1) * TRIAL_CYCLES + 100) * 2.0 * RING_HALF)
+               + real'(RACE_TRIALS + 1) * (real'(DONE_LAST + 300) * core_period + 200.0 * 2.0 * RING_HALF);
+    #(timeout_ns);
     $display("COUNT WINDOW FAIL: time-out at %0.1f ns, ring cycle %0d", $realtime, ring_cycle);
     $fatal(1, "time-out");
   end
@@ -370,6 +408,233 @@ module ubr_count_window_tb;
   endtask
 
   // ==========================================================================
+  // Race of a pin start against the ring start
+  // ==========================================================================
+
+  // Idle, ready, disabled and drained, with the view not busy
+  function automatic bit idle_status(logic [15:0] status);
+    return status[STATUS_READY] === 1'b1 && status[STATUS_BUSY] === 1'b0 && status[STATUS_ENABLED] === 1'b0
+        && status[STATUS_DRAINED] === 1'b1 && status[STATUS_FADE] === 1'b0 && status[STATUS_TEST] === 1'b0;
+  endfunction
+
+  // A pin start from both resets, so that mbist_done is high before the
+  // first race and its fall shows the S of each race's first request
+  task automatic race_warm_up(int trial);
+    int          polls;
+    int          pin_edge;
+    logic [15:0] status;
+
+    trial_error = 0;
+    wait_ring_cycle(ring_cycle + 1);
+    #0.25;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    set_core_phase(ring_cycle, 0.5 * core_period / RACE_PHASES);
+    repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (RESET_CYCLES) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge ring_clk);
+
+    polls = 0;
+    do begin
+      read_register(trial, ADDR_STATUS, status);
+      polls++;
+    end while (!idle_status(status) && polls < READY_POLLS);
+    if (!idle_status(status)) begin
+      mismatch(trial, $sformatf("STATUS 0x%04h before the pin start", status));
+      return;
+    end
+
+    @(negedge core_clk);
+    done_falls.delete();
+    done_rises.delete();
+    mbist_start = 1'b1;
+    pin_edge    = core_edge + 1;
+    while (core_edge < pin_edge + DONE_LAST + DONE_HELD)
+      @(negedge core_clk);
+    mbist_start = 1'b0;
+    @(negedge ring_clk);
+
+    if (done_falls.size() != 0 || done_rises.size() != 1 || mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      mismatch(trial, $sformatf("pin start: mbist_done fell %0d and rose %0d times, mbist_done %b mbist_fail %b",
+                                done_falls.size(), done_rises.size(), mbist_done, mbist_fail));
+    else if (done_rises[0] < pin_edge + DONE_FIRST || done_rises[0] > pin_edge + DONE_LAST)
+      mismatch(trial, $sformatf("pin start: mbist_done rose at S + %0d", done_rises[0] - pin_edge));
+  endtask
+
+  // One race at one core phase. With fall_at below zero the pin comes
+  // late and fall_at returns the edge, counted from the first core edge
+  // after the ring edge that registers the MBIST_CTRL frame's last word, at
+  // which mbist_done fell. Otherwise the pin is raised at fall_at + offset.
+  task automatic race_trial(int trial, int phase, int offset, inout int fall_at);
+    int          base;
+    real         word_time;
+    real         base_time;
+    int          window_first;
+    int          window_last;
+    int          pin_rel;
+    int          pin_edge;
+    int          fall;
+    int          rise;
+    int          rise_first;
+    int          rise_last;
+    bit          calibrate;
+    bit          refused_fixed;
+    string       order;
+    logic [15:0] status;
+    logic [15:0] error_word;
+    logic [15:0] test_status;
+    logic [15:0] test_expected;
+    logic [15:0] test_mask;
+    frame_t      frames [$];
+    frame_t      replies [$];
+
+    trial_error = 0;
+    calibrate   = fall_at < 0;
+    pin_rel     = 0;
+
+    // Core phase, set while the engine is idle and the last test done
+    @(negedge ring_clk);
+    set_core_phase(ring_cycle, (real'(phase) + 0.5) * core_period / RACE_PHASES);
+    repeat (2) @(negedge ring_clk);
+    read_register(trial, ADDR_STATUS, status);
+    read_register(trial, ADDR_MBIST_STATUS, test_status);
+    if (!idle_status(status) || test_status[TEST_DONE] !== 1'b1 || test_status[TEST_RUNNING] !== 1'b0
+        || mbist_done !== 1'b1) begin
+      mismatch(trial, $sformatf("STATUS 0x%04h MBIST_STATUS 0x%04h mbist_done %b before the race", status,
+                                test_status, mbist_done));
+      return;
+    end
+
+    // Ring start with the pin raised beside it
+    done_falls.delete();
+    done_rises.delete();
+    frames.push_back(write_frame(ADDR_MBIST_CTRL, 32'h0000_0001));
+    foreach (FOLLOW[n])
+      frames.push_back(FOLLOW[n] == "W" ? write_frame(ADDR_NCO + 12'(n), 32'hC0DE_0000 | 32'(n))
+                                        : read_frame(ADDR_STATUS));
+    fork
+      exchange(trial, frames, replies);
+      begin
+        repeat (4) @(posedge ring_clk);
+        word_time = $realtime;
+        base      = core_edge + 1;
+        @(posedge core_clk);
+        base_time = $realtime;
+
+        // The write executes in a core cycle that starts from one ring cycle
+        // to three ring cycles and six core cycles after that ring edge
+        // (interface specification, 5.5), and S ends that cycle.
+        window_first = int'($ceil((word_time + 2.0 * RING_HALF - base_time) / core_period)) + 1;
+        window_last  = int'($floor((word_time + 6.0 * RING_HALF + 6.0 * core_period - base_time) / core_period)) + 1;
+        pin_rel      = calibrate ? window_last + 4 : fall_at + offset;
+        pin_edge     = base + pin_rel;
+        @(negedge core_clk);
+        if (pin_rel < 1) begin
+          mismatch(trial, $sformatf("pin edge %0d lies before the first core edge after the frame", pin_rel));
+        end else begin
+          while (core_edge < pin_edge - 1)
+            @(negedge core_clk);
+          mbist_start = 1'b1;
+        end
+      end
+    join
+
+    // Frames behind the start as in the sweep
+    if (replies.size() == frames.size()) begin
+      if (!accepted(replies[0]))
+        mismatch(trial, "MBIST_CTRL refused in view disabled");
+      for (int n = 1; n < replies.size(); n++) begin
+        if (FOLLOW[n - 1] == "W") begin
+          if (!refused(replies[n]))
+            mismatch(trial, $sformatf("NCO write in frame %0d behind MBIST_CTRL accepted", n));
+        end else begin
+          status = replies[n][3];
+          if (status[STATUS_READY] !== 1'b1 || status[STATUS_ENABLED] !== 1'b0
+              || (status[STATUS_BUSY] === 1'b0 && status[STATUS_TEST] !== 1'b1))
+            mismatch(trial, $sformatf("STATUS 0x%04h in frame %0d behind MBIST_CTRL", status, n));
+        end
+      end
+    end
+
+    // Past the latest edge at which mbist_done may rise
+    while (core_edge < base + (pin_rel > window_last ? pin_rel : window_last) + DONE_LAST + DONE_HELD)
+      @(negedge core_clk);
+    mbist_start = 1'b0;
+    @(negedge ring_clk);
+
+    // One test, from the S of the first request. That S is the edge 3 or 2
+    // before mbist_done falls (8.2, 8.4), so both are allowed. A request one
+    // edge after a taken one may find the test running or not, and two
+    // requests on one edge have no stated order, so refused is free within
+    // one edge of the write's S. The write's S is taken from the late-pin
+    // trial at the same phase, whose crossing takes the same edges.
+    refused_fixed = 1'b0;
+    order         = "near";
+    if (done_falls.size() != 1 || done_rises.size() != 1 || mbist_done !== 1'b1) begin
+      mismatch(trial, $sformatf("mbist_done fell %0d and rose %0d times, now %b, expected one test", done_falls.size(),
+                                done_rises.size(), mbist_done));
+    end else begin
+      fall       = done_falls[0];
+      rise       = done_rises[0];
+      rise_first = fall - 3 + DONE_FIRST;
+      rise_last  = fall - 1 + DONE_LAST;
+      if (fall > pin_edge + 3)
+        mismatch(trial, $sformatf("mbist_done fell at pin edge + %0d, after + 3", fall - pin_edge));
+      if (pin_edge >= fall) begin
+        order         = "ring first";
+        refused_fixed = 1'b1;
+        rise_last     = fall - 2 + DONE_LAST;
+        if (fall - 2 - base < window_first || fall - 3 - base > window_last)
+          mismatch(trial, $sformatf("MBIST_CTRL S at edge %0d or %0d, outside %0d to %0d", fall - 3 - base,
+                                    fall - 2 - base, window_first, window_last));
+      end else if (!calibrate && pin_rel <= fall_at - 5) begin
+        order         = "pin first";
+        refused_fixed = 1'b1;
+        rise_first    = pin_edge + DONE_FIRST;
+        rise_last     = pin_edge + DONE_LAST;
+        if (fall < pin_edge + 2)
+          mismatch(trial, $sformatf("mbist_done fell at pin edge + %0d, before + 2", fall - pin_edge));
+      end
+      if (rise < rise_first || rise > rise_last)
+        mismatch(trial, $sformatf("mbist_done rose at fall + %0d, outside %0d to %0d", rise - fall, rise_first - fall,
+                                  rise_last - fall));
+      if (calibrate) begin
+        if (pin_edge < fall)
+          mismatch(trial, "late pin start taken before the MBIST_CTRL write");
+        fall_at = fall - base;
+      end
+    end
+    if (mbist_fail !== 1'b0)
+      mismatch(trial, "mbist_fail set");
+
+    // Results and errors over the ring
+    test_expected = 16'h0002 | (16'(refused_fixed) << TEST_REFUSED);
+    test_mask     = refused_fixed ? 16'hFFFF : ~(16'h0001 << TEST_REFUSED);
+    read_register(trial, ADDR_MBIST_STATUS, test_status);
+    read_register(trial, ADDR_ERROR, error_word);
+    read_register(trial, ADDR_STATUS, status);
+    if ((test_status & test_mask) !== test_expected)
+      mismatch(trial, $sformatf("%s: MBIST_STATUS 0x%04h, expected 0x%04h under mask 0x%04h", order, test_status,
+                                test_expected, test_mask));
+    if (error_word[ERROR_DROPPED] !== 1'b0 || error_word[ERROR_REFUSED] !== 1'b1)
+      mismatch(trial, $sformatf("ERROR 0x%04h, expected refused without dropped", error_word));
+    if (!idle_status(status))
+      mismatch(trial, $sformatf("STATUS 0x%04h after the test", status));
+    $display("race trial %3d  core phase %4.2f ns  pin at edge %2d  write fall %2d  %-10s  MBIST_STATUS 0x%04h%s", trial,
+             (real'(phase) + 0.5) * core_period / RACE_PHASES, pin_rel, fall_at, order, test_status,
+             trial_error != 0 ? "  failed" : "");
+
+    // Errors cleared for the next race
+    frames.delete();
+    frames.push_back(write_frame(ADDR_ERR_CLEAR, 32'h0000_0003));
+    exchange(trial, frames, replies);
+    if (replies.size() == 1 && !accepted(replies[0]))
+      mismatch(trial, "ERR_CLEAR refused");
+  endtask
+
+  // ==========================================================================
   // Sweep
   // ==========================================================================
 
@@ -395,13 +660,34 @@ module ubr_count_window_tb;
     repeat (RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1'b1;
 
+    // Races, the first trial of each phase with the pin late
+    race_failed = 0;
+    race_warm_up(TRIALS);
+    if (trial_error != 0)
+      race_failed++;
+    for (int phase = 0; phase < RACE_PHASES; phase++) begin
+      int fall_at;
+      fall_at = -1;
+      for (int n = 0; n <= RACE_OFFSETS; n++) begin
+        if (n > 0 && fall_at < 0)
+          break;
+        race_trial(TRIALS + 1 + phase * (RACE_OFFSETS + 1) + n, phase, RACE_FIRST + n - 1, fall_at);
+        if (trial_error != 0)
+          race_failed++;
+      end
+      if (fall_at < 0)
+        race_failed += RACE_OFFSETS;
+    end
+
     $display("failed trials by start + 0, 1, 2, 3 ring cycles: %0d %0d %0d %0d of %0d each", failed_by_shift[0],
              failed_by_shift[1], failed_by_shift[2], failed_by_shift[3], PHASES);
+    $display("failed race trials: %0d of %0d", race_failed, RACE_TRIALS + 1);
     if (errors != 0) begin
-      $display("COUNT WINDOW FAIL: %0d of %0d trials, first %s", failed, TRIALS, first_miss);
+      $display("COUNT WINDOW FAIL: %0d of %0d trials and %0d of %0d race trials, first %s", failed, TRIALS,
+               race_failed, RACE_TRIALS + 1, first_miss);
       $fatal(1, "mismatches");
     end
-    $display("COUNT WINDOW PASS: %0d trials", TRIALS);
+    $display("COUNT WINDOW PASS: %0d trials, %0d race trials", TRIALS, RACE_TRIALS + 1);
     $finish;
   end
 
