@@ -380,9 +380,11 @@ in the table below, where ``memory_test`` is the testbench run of the test.
        steps one cycle before its outcome passes ``memory_test``, and at
        7.52 ns no status copy meets its window at any phase, so it also
        passes the sweep. At a 12 ns core clock the sweep catches it (run
-       55). The rest of the case is covered by ``memory_test``: ring start
-       with status reads and writes behind it, and a write racing a pin
-       start.
+       55). A ring start racing a pin start is run by ``memory_test`` and
+       by the same bench's 42 pin races at six phases (run 57), which catch
+       a copy that drops a ring request meeting a running test (run 58).
+       Ring starts with status reads and writes behind them are covered by
+       ``memory_test`` too.
    * - M2
      - ``A_BIST_EN`` has no check in the memories' Liberty, and the plan
        changed it next to accesses. The data sheet forbids any access in

@@ -3,12 +3,13 @@
 .. ===========================================================================
 
 =============================================================
-Runs 51 to 56: count window sweep, equivalence row, release
+Runs 51 to 58: count window sweep, equivalence row, release
 =============================================================
 
 These runs tried the pending ``equiv`` row once more, added a bench for
-the count window of review case M1's fix, and repeated the release run.
-None of them changed a layout.
+the count window of review case M1's fix, repeated the release run, and
+then added races of a pin start against the ring start to the bench. None
+of them changed a layout.
 
 .. table:: Runs
 
@@ -24,6 +25,10 @@ None of them changed a layout.
    55   ``f256dc0``  ``make eco-count-window-fault`` at core clock periods
                      from 7.52 to 21 ns (``COUNT_WINDOW_FAULT_ARGS``)
    56   ``9a69b50``  ``make release`` in a checkout beside the locked limits
+   57   ``77e60dc``  the bench with pin races added, on the patched RTL, the
+                     frozen RTL and the ECO's routed netlist
+   58   ``77e60dc``  ``make eco-count-window-race-fault`` and ``make
+                     eco-count-window-fault``
    ===  ===========  ========================================================
 
 1 Equivalence row (run 51)
@@ -142,12 +147,52 @@ equivalence tool (``EQUIVALENCE PASS``), the capture check (272 detected,
 16 untestable) and the count window sweep on the patched RTL and on the
 ECO's routed netlist passed on the ECO's layout.
 
-5 Not run
+5 Pin races (runs 57 and 58)
+============================
+
+After the sweep, the same run now races ``mbist_start`` against the ring
+start (interface specification, 8.2 and 8.3). A first test from the pin
+checks the ``mbist_done`` window of 8.4 with a known S. Then, at each of
+six core phases, a ring start with the pin raised late places the write's
+S, and six more full tests raise the pin from three edges before that S to
+two edges after it, without a core reset between them. Where the two
+requests are two or more edges apart, the later one must find the test
+running and set ``MBIST_STATUS.refused``. Within one edge the
+specification gives no order (the outcome takes effect by S + 2), so
+either value of ``refused`` is accepted there. In every race exactly one
+test must run, with ``mbist_done`` rising inside the 8.4 window of the
+taken request, every write behind the ``MBIST_CTRL`` frame must be refused
+and ``ERROR.dropped`` must stay clear. The results are given in the table
+below.
+
+.. table:: Count window bench with pin races
+
+   =======================================  =========================================================  ====
+   design                                   result                                                     time
+   =======================================  =========================================================  ====
+   patched RTL (run 57)                     ``COUNT WINDOW PASS: 188 trials, 43 race trials``          24 s
+   frozen RTL (run 57)                      the same                                                   7 s
+   ECO's routed netlist (run 57)            the same                                                   29 s
+   ring request dropped during a test (58)  fails 6 of 43 races (``MBIST_STATUS`` 0x0002, not 0x000A)  21 s
+   early count at 12 ns (run 58)            fails 31 of 188 trials and 2 of 43 races                   21 s
+   =======================================  =========================================================  ====
+
+``tests/eco/ring_request_ignored.patch`` drops a ``MBIST_CTRL`` request that
+meets a running test without setting ``refused``. Only the race in which
+the pin starts the test two or more edges first shows it, one of seven at
+each phase. The locked bench's ``memory_test`` run, started by hand on that
+copy, passes it, because its second requests come only from the pin.
+
+6 Not run
 =========
 
-The sweep does not race a ring start against a test started from the pin,
-so the refused outcome of 8.2 is not swept. The outcome's time of S + 2 is
-not visible at the ports and is not checked. The claim that the sweep
+The races run at six core phases, not 47, and do not move the start in
+the status copy period. A copy that drops only requests within one edge of
+each other would pass, since either outcome is allowed there. The rule for
+the pin-first races assumes that the write takes the same number of core
+edges to cross at one phase in every trial, which holds on the RTL and the
+netlist here but is not promised by the specification. The outcome's time
+of S + 2 is not visible at the ports and is not checked. The claim that the sweep
 meets every status copy position rests on this RTL's copy period of three
 ring cycles. The bench is not part of the locked bench or of sign-off; it
 runs in CI and in ``make eco-signoff`` from commit ``f256dc0`` on.

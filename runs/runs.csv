@@ -55,3 +55,5 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 54,22_count_window.rst,simulation,count window bench on the ECO's routed netlist: 188 trials pass,not timed,not timed,not timed,not run,not run,not counted,not counted
 55,22_count_window.rst,simulation,copy counting MBIST_CTRL a cycle early: passes at 7.52 and 9 ns and 16 to 21 ns; caught at 10.1 to 15 ns (31 of 188 trials at 12 ns),not timed,not timed,not timed,not run,not run,not counted,not counted
 56,22_count_window.rst,release,make release at 9a69b50: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone; own checks and the count window sweep pass; figures equal to run 50,0.925,0.000,0.043,0,0,35750,595051
+57,22_count_window.rst,simulation,count window bench with 43 pin race trials: passes on the patched RTL; the frozen RTL and the ECO's routed netlist,not timed,not timed,not timed,not run,not run,not counted,not counted
+58,22_count_window.rst,simulation,copy dropping a ring request during a test fails 6 of 43 races; early-count copy at 12 ns fails 31 trials and 2 races,not timed,not timed,not timed,not run,not run,not counted,not counted
