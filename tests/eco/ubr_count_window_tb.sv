@@ -242,6 +242,27 @@ module ubr_count_window_tb;
     return frame[1][15:14] == 2'b01;
   endfunction
 
+  // Replies to the start and the frames behind it. No setup write behind
+  // the start may be accepted, and no STATUS may show busy low before the
+  // test shows.
+  function automatic void check_start_replies(int trial, frame_t replies [$]);
+    logic [15:0] status;
+
+    if (!accepted(replies[0]))
+      mismatch(trial, "MBIST_CTRL refused in view disabled");
+    for (int n = 1; n < replies.size(); n++) begin
+      if (FOLLOW[n - 1] == "W") begin
+        if (!refused(replies[n]))
+          mismatch(trial, $sformatf("NCO write in frame %0d behind MBIST_CTRL accepted", n));
+      end else begin
+        status = replies[n][3];
+        if (status[STATUS_READY] !== 1'b1 || status[STATUS_ENABLED] !== 1'b0
+            || (status[STATUS_BUSY] === 1'b0 && status[STATUS_TEST] !== 1'b1))
+          mismatch(trial, $sformatf("STATUS 0x%04h in frame %0d behind MBIST_CTRL", status, n));
+      end
+    end
+  endfunction
+
   // Frames go out back to back from a falling ring edge. Each comes back
   // one ring cycle later with the node's flags, hop 0xFF, a write's data
   // unchanged and an accepted read's value in its last word.
@@ -373,22 +394,7 @@ module ubr_count_window_tb;
     exchange(trial, frames, replies);
     if (replies.size() != frames.size())
       return;
-    if (!accepted(replies[0]))
-      mismatch(trial, "MBIST_CTRL refused in view disabled");
-
-    // No setup write behind the start, and no STATUS with busy low before
-    // the test shows
-    for (int n = 1; n < replies.size(); n++) begin
-      if (FOLLOW[n - 1] == "W") begin
-        if (!refused(replies[n]))
-          mismatch(trial, $sformatf("NCO write in frame %0d behind MBIST_CTRL accepted", n));
-      end else begin
-        status = replies[n][3];
-        if (status[STATUS_READY] !== 1'b1 || status[STATUS_ENABLED] !== 1'b0
-            || (status[STATUS_BUSY] === 1'b0 && status[STATUS_TEST] !== 1'b1))
-          mismatch(trial, $sformatf("STATUS 0x%04h in frame %0d behind MBIST_CTRL", status, n));
-      end
-    end
+    check_start_replies(trial, replies);
 
     // Registers while the test runs
     read_register(trial, ADDR_ERROR, error_word);
@@ -542,21 +548,8 @@ module ubr_count_window_tb;
     join
 
     // Frames behind the start as in the sweep
-    if (replies.size() == frames.size()) begin
-      if (!accepted(replies[0]))
-        mismatch(trial, "MBIST_CTRL refused in view disabled");
-      for (int n = 1; n < replies.size(); n++) begin
-        if (FOLLOW[n - 1] == "W") begin
-          if (!refused(replies[n]))
-            mismatch(trial, $sformatf("NCO write in frame %0d behind MBIST_CTRL accepted", n));
-        end else begin
-          status = replies[n][3];
-          if (status[STATUS_READY] !== 1'b1 || status[STATUS_ENABLED] !== 1'b0
-              || (status[STATUS_BUSY] === 1'b0 && status[STATUS_TEST] !== 1'b1))
-            mismatch(trial, $sformatf("STATUS 0x%04h in frame %0d behind MBIST_CTRL", status, n));
-        end
-      end
-    end
+    if (replies.size() == frames.size())
+      check_start_replies(trial, replies);
 
     // Past the latest edge at which mbist_done may rise
     while (core_edge < base + (pin_rel > window_last ? pin_rel : window_last) + DONE_LAST + DONE_HELD)
