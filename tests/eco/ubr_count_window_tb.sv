@@ -615,7 +615,7 @@ module ubr_count_window_tb;
       mismatch(trial, $sformatf("ERROR 0x%04h, expected refused without dropped", error_word));
     if (!idle_status(status))
       mismatch(trial, $sformatf("STATUS 0x%04h after the test", status));
-    $display("race trial %3d  core phase %4.2f ns  pin at edge %2d  write fall %2d  %-10s  MBIST_STATUS 0x%04h%s", trial,
+    $display("race trial %3d  core phase %4.2f ns  pin at edge %2d  write fall %2d  %s  MBIST_STATUS 0x%04h%s", trial,
              (real'(phase) + 0.5) * core_period / RACE_PHASES, pin_rel, fall_at, order, test_status,
              trial_error != 0 ? "  failed" : "");
 
