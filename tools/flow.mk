@@ -14,9 +14,9 @@ SYNTH_CMD = $(SYNTH_TOOL) tools/synth.tcl
 
 # The run's closing notes give cells, area and the slack of its estimate.
 define synthesis
-TOP=$(DESIGN) SYNTH_DIR=$(FLOW)/synth SYNTH_NETLIST=$(1) RTL_FILES="$(RTL_FILES)" \
+TOP=$(DESIGN) SYNTH_DIR=$(FLOW)/synth SYNTH_NETLIST=$(1) RTL_FILES="$(RTL_FILES)" SYNTH_LIKE="$(SYNTH_LIKE)" \
   $(SYNTH_CMD) > $(FLOW)/logs/synth.log 2>&1 || (tail -30 $(FLOW)/logs/synth.log; exit 1)
-grep -h "FLOW-04[0-2]" $(FLOW)/logs/synth.log || true
+grep -h "FLOW-04[0-2]\|FLOW-063" $(FLOW)/logs/synth.log || true
 endef
 
 # ----------------------------------------------------------------------------

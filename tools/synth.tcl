@@ -64,7 +64,14 @@ if {[llength $bypasses] == 0} {
 }
 set_dont_touch $bypasses
 
-synthesize -effort medium -stages $out_dir/stages
+# An ECO's synthesis builds the operators as the frozen release's run did,
+# where they are unchanged, so that its netlist stays provable against the
+# frozen layout. The choices have no effect on what a netlist computes.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort medium -stages $out_dir/stages {*}$like
 
 # Results
 report_results > $out_dir/results.txt
@@ -72,4 +79,5 @@ report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -stored $out_dir/registers.tsv
+report_choices > $out_dir/choices.txt
 write_netlist $netlist
