@@ -575,10 +575,14 @@ $(ECO_FLOW):
 	mkdir -p $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 
 # Synthesis of the patched copy is the netlist that the ECO's layout is
-# proved equal to.
+# proved equal to. It builds the operators as the frozen release's
+# synthesis chose them, where they are unchanged.
+FROZEN_CHOICES := $(FLOW)/synth/choices.txt
+
 $(ECO_FLOW)/1_synth.v: FLOW = $(ECO_FLOW)
 $(ECO_FLOW)/1_synth.v: RTL_FILES = $(ECO_RTL)
-$(ECO_FLOW)/1_synth.v: $(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl | $(ECO_FLOW)
+$(ECO_FLOW)/1_synth.v: SYNTH_LIKE = $(FROZEN_CHOICES)
+$(ECO_FLOW)/1_synth.v: $(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl $(FLOW)/1_synth.v | $(ECO_FLOW)
 	$(call synthesis,$@)
 
 eco-synth: $(ECO_FLOW)/1_synth.v
