@@ -432,8 +432,9 @@ reason.
 11. Release 1.2 is not signed off. Sign-off's proof of the ECO's netlist
     against the resynthesized netlist of the patched RTL leaves 104 MAC
     product registers undecided, because the ECO keeps release 1.1's
-    multipliers and the new synthesis maps them anew; the row is a fault
-    of the tool in the pending list. The equivalence tool proves the ECO's
+    multipliers and the new synthesis builds four of them anew, also when
+    it follows release 1.1's operator choices. The row is a fault of the
+    tool in the pending list. The equivalence tool proves the ECO's
     netlist equal to the patched RTL, and sign-off's RTL check passes.
 12. The block's ``core_clk`` skew is 0.521 ns at the slow corner (limit
     0.6 ns), from the ECO's gated registers, which leaves the chip's root

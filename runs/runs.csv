@@ -57,3 +57,5 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 56,22_count_window.rst,release,make release at 9a69b50: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone; own checks and the count window sweep pass; figures equal to run 50,0.925,0.000,0.043,0,0,35750,595051
 57,22_count_window.rst,simulation,count window bench with 43 pin race trials: passes on the patched RTL; the frozen RTL and the ECO's routed netlist,not timed,not timed,not timed,not run,not run,not counted,not counted
 58,22_count_window.rst,simulation,copy dropping a ring request during a test fails 6 of 43 races; early-count copy at 12 ns fails 31 trials and 2 races,not timed,not timed,not timed,not run,not run,not counted,not counted
+59,23_operator_choices.rst,synthesis,patched copy built by release 1.1's operator choices: 50 of 54 operators follow; the four undecided multipliers do not; netlist unchanged byte for byte,not timed,not timed,not timed,not run,not run,not counted,not counted
+60,23_operator_choices.rst,release,make release at f72fc07: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone; own checks pass; figures equal to run 56,0.925,0.000,0.043,0,0,35750,595051
