@@ -80,4 +80,5 @@ report_design_area > $out_dir/area.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -stored $out_dir/registers.tsv
 report_choices > $out_dir/choices.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
 write_netlist $netlist
