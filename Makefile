@@ -330,6 +330,34 @@ signoff-timing: $(FLOW)/9_final.gds $(ROUTED)
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out $(BUILD)/signoff_timing
 
 # ============================================================================
+# Metal density
+# ============================================================================
+
+# The kit's density rules on the block's GDS, as a figure for the chip's
+# fill: the block carries no metal fill (integration notes, 7), so the
+# global minimums are expected to fail. The report is written when the
+# kit's deck has printed the density of every layer, and fails otherwise. On the ECO's layout:
+# make on-eco-density-report.
+DENSITY_DIR   := $(BUILD)/checks/density
+DENSITY_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_LINES := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
+.PHONY: density-report
+density-report: $(FLOW)/9_final.gds
+	rm -rf $(DENSITY_DIR)
+	mkdir -p $(DENSITY_DIR)
+	$(LAYOUT_PYTHON) $(DENSITY_DECK) --path=$(abspath $<) --topcell=$(DESIGN) --density_only \
+	  --density_thr=$(THREADS) --run_dir=$(abspath $(DENSITY_DIR)) > $(DENSITY_DIR)/density.log 2>&1; \
+	  echo "density deck exit code $$?" >> $(DENSITY_DIR)/density.log
+	for layer in $(DENSITY_LINES); do \
+	  grep -q " : $$layer *Density % = " $(DENSITY_DIR)/density.log || \
+	    { echo "DENSITY REPORT FAIL: no density of $$layer in $(DENSITY_DIR)/density.log"; exit 1; }; \
+	done
+	sed -n 's/^.* : \([A-Za-z0-9]* *Density % = .*\)$$/\1/p' $(DENSITY_DIR)/density.log
+	@echo "rules broken: $$(grep -h 'Violated rules are' $(DENSITY_DIR)/density.log | grep -o "'[A-Za-z0-9.]*'" | tr -d "'" | sort | tr '\n' ' ')"
+	@echo "DENSITY REPORT WRITTEN: $<"
+
+# ============================================================================
 # Picture
 # ============================================================================
 
@@ -553,7 +581,8 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
         eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
-        eco-count-window-race-fault eco-capture-fault equivalence-netlist eco-capture-coverage eco-capture-coverage-fault
+        eco-count-window-race-fault eco-capture-fault equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
+        eco-choices-split
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -579,13 +608,41 @@ $(ECO_FLOW):
 # synthesis chose them, where they are unchanged.
 FROZEN_CHOICES := $(FLOW)/synth/choices.txt
 
-$(ECO_FLOW)/1_synth.v: FLOW = $(ECO_FLOW)
-$(ECO_FLOW)/1_synth.v: RTL_FILES = $(ECO_RTL)
-$(ECO_FLOW)/1_synth.v: SYNTH_LIKE = $(FROZEN_CHOICES)
+$(ECO_FLOW)/1_synth.v: private FLOW = $(ECO_FLOW)
+$(ECO_FLOW)/1_synth.v: private RTL_FILES = $(ECO_RTL)
+$(ECO_FLOW)/1_synth.v: private SYNTH_LIKE = $(FROZEN_CHOICES)
 $(ECO_FLOW)/1_synth.v: $(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl $(FLOW)/1_synth.v | $(ECO_FLOW)
 	$(call synthesis,$@)
 
 eco-synth: $(ECO_FLOW)/1_synth.v
+
+# Which patched file moves which operator of the ECO's synthesis: each
+# file's part of the ECO patch alone, on a copy of the frozen RTL,
+# synthesized as the ECO's copy is, with the frozen run's choices, and
+# compared with the frozen run's choices and estimate. The top's part only
+# wires the new scan enable inputs, so it is not built alone, and in the
+# other parts those inputs stay unconnected.
+ECO_SPLIT       := $(ECO)/split
+ECO_SPLIT_PARTS := ubr_mbist ubr_sram_256x16 ubr_sram_256x32
+ECO_SPLIT_NAMES := $(RTL_FILES)
+
+$(ECO_SPLIT)/%/synth/choices.txt: private FLOW = $(ECO_SPLIT)/$*
+$(ECO_SPLIT)/%/synth/choices.txt: private RTL_FILES = $(addprefix $(ECO_SPLIT)/$*/src/,$(ECO_SPLIT_NAMES))
+$(ECO_SPLIT)/%/synth/choices.txt: private SYNTH_LIKE = $(FROZEN_CHOICES)
+$(ECO_SPLIT)/%/synth/choices.txt: $(ECO_SPLIT_NAMES) $(ECO_PATCHES) $(CONSTRAINTS) tools/synth.tcl $(FLOW)/1_synth.v
+	rm -rf $(ECO_SPLIT)/$*
+	mkdir -p $(ECO_SPLIT)/$*/src $(ECO_SPLIT)/$*/logs
+	cp -r rtl $(ECO_SPLIT)/$*/src/
+	awk -v file="b/rtl/$*.sv" '/^diff /{keep = ($$NF == file)} keep' $(ECO_PATCHES) > $(ECO_SPLIT)/$*/part.patch
+	test -s $(ECO_SPLIT)/$*/part.patch || (echo "no part of the ECO patch changes rtl/$*.sv"; exit 1)
+	patch -s -p1 -d $(ECO_SPLIT)/$*/src < $(ECO_SPLIT)/$*/part.patch
+	$(call synthesis,$(ECO_SPLIT)/$*/1_synth.v)
+
+eco-choices-split: $(foreach part,$(ECO_SPLIT_PARTS),$(ECO_SPLIT)/$(part)/synth/choices.txt) \
+    $(ECO_FLOW)/1_synth.v scripts/choices_compare.py
+	$(PYTHON) scripts/choices_compare.py $(FLOW)/synth eco=$(ECO_FLOW)/synth \
+	  $(foreach part,$(ECO_SPLIT_PARTS),$(part)=$(ECO_SPLIT)/$(part)/synth) > $(ECO_SPLIT)/choices.txt; \
+	  status=$$?; cat $(ECO_SPLIT)/choices.txt; exit $$status
 
 $(ECO_FLOW)/changes.tsv: $(ECO_FLOW)/1_synth.v $(FLOW)/9_final.v scripts/eco_changes.py
 	$(PYTHON) scripts/eco_changes.py $< $(FLOW)/9_final.v $@ $(SLOW_LIBS) > $(ECO_FLOW)/logs/eco_changes.log 2>&1; \
