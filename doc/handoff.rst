@@ -378,8 +378,30 @@ The block assumes of the chip:
 ========================
 
 The block's rows are filled with the kit's plain fill cells, so Activ and
-poly inside the rows are the cells' own. The block has no metal fill and
-was not checked against the density rules. The chip's fill must cover
+poly inside the rows are the cells' own. The block has no metal fill, and
+its sign-off left the density rules out. The kit's density deck on the
+ECO's GDS (``make on-eco-density-report``) gives the densities in the
+table below over the block's outline: every global minimum is unmet and
+no maximum is broken, and Metal2 to Metal5 also miss the 25 % coverage of
+an 800 x 800 um window.
+
+.. table:: Layer densities of the block's GDS
+
+   =========  =======  =============
+   layer      density  kit's bounds
+   =========  =======  =============
+   Activ      33.36 %  35 to 55 %
+   GatPoly    22.42 %  15 % or more
+   Metal1     27.10 %  35 to 60 %
+   Metal2     12.07 %  35 to 60 %
+   Metal3     13.97 %  35 to 60 %
+   Metal4     13.53 %  35 to 60 %
+   Metal5      9.26 %  35 to 60 %
+   TopMetal1  12.78 %  25 to 70 %
+   TopMetal2   0.00 %  25 to 70 %
+   =========  =======  =============
+
+The chip's fill must cover
 Metal1 to Metal5 and TopMetal1 inside the block's outline, keeping clear of
 the block's routing, and its density check must include the block. The
 abstract obstructs Metal1 to Metal5 over the whole block, so the chip's
@@ -398,7 +420,9 @@ reason.
 2. The IR drop was computed with ideal supplies at the block's pins. The
    chip's grid and bumps are not in it.
 3. DRC ran without the density rules, and sign-off treats the SRAMs as
-   black boxes in DRC and LVS, so their inside is not checked here.
+   black boxes in DRC and LVS, so their inside is not checked here. The
+   block has no metal fill, and its layer densities are under the kit's
+   minimums (section 7).
 4. Power comes from zero-delay activity, so glitch power is left out.
 5. The memory test does not reach the memories' functional inputs or the
    nets that drive them, and has no retention pause (section 5.3). A
@@ -433,8 +457,10 @@ reason.
     against the resynthesized netlist of the patched RTL leaves 104 MAC
     product registers undecided, because the ECO keeps release 1.1's
     multipliers and the new synthesis builds four of them anew, also when
-    it follows release 1.1's operator choices. The row is a fault of the
-    tool in the pending list. The equivalence tool proves the ECO's
+    it follows release 1.1's operator choices. Each patched file alone
+    already moves some of them, since their paths are among the latest of
+    synthesis's estimate. The row is a fault of the tool in the pending
+    list. The equivalence tool proves the ECO's
     netlist equal to the patched RTL, and sign-off's RTL check passes.
 12. The block's ``core_clk`` skew is 0.521 ns at the slow corner (limit
     0.6 ns), from the ECO's gated registers, which leaves the chip's root

@@ -59,3 +59,7 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 58,22_count_window.rst,simulation,copy dropping a ring request during a test fails 6 of 43 races; early-count copy at 12 ns fails 31 trials and 2 races,not timed,not timed,not timed,not run,not run,not counted,not counted
 59,23_operator_choices.rst,synthesis,patched copy built by release 1.1's operator choices: 50 of 54 operators follow; the four undecided multipliers do not; netlist unchanged byte for byte,not timed,not timed,not timed,not run,not run,not counted,not counted
 60,23_operator_choices.rst,release,make release at f72fc07: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone; own checks pass; figures equal to run 56,0.925,0.000,0.043,0,0,35750,595051
+61,24_choices_split.rst,release,make release at 0def41f on a new machine: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone (104 registers undecided); own checks pass; figures equal to run 60,0.925,0.000,0.043,0,0,35750,595051
+62,24_choices_split.rst,synthesis,each patched file's part alone moves 1 to 5 of the six MAC products' choices (controller 1; 256x16 wrappers 5; 256x32 wrappers 1); whole patch 4; netlists unchanged byte for byte,not timed,not timed,not timed,not run,not run,not counted,not counted
+63,24_choices_split.rst,density,release 1.1 GDS: every global metal and Activ minimum unmet without metal fill (Metal5 8.88%; Metal1 26.95%); no maximum broken,not timed,not timed,not timed,not run,not run,not counted,not counted
+64,24_choices_split.rst,density,ECO GDS: same rules broken as run 63 (Metal5 9.26%; Metal1 27.10%); no maximum broken,not timed,not timed,not timed,not run,not run,not counted,not counted
