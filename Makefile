@@ -582,7 +582,7 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
         eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
         eco-count-window-race-fault eco-capture-fault equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
-        eco-choices-split
+        eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -852,6 +852,47 @@ eco-capture-coverage-fault: $(ECO_FLOW)/9_final.v scripts/capture_faults.py test
 	@echo "CAPTURE COVERAGE FAULT CAUGHT"
 
 # Capture through the gated registers in the equivalence tool. make
+# Proof of the 256x32 test gate's fail term (tests/eco/fail_term_proof.sv):
+# in functional mode and from a core reset on, the compare flag is never
+# set while the rest of the gate's enable is low, so a copy without the
+# term behaves the same. The equivalence tool compares the reset's first
+# frames too, where power-up values differ, so the proof runs in the open
+# formal tools on the controller and one wrapper of the patched copy, with
+# every other input free. In eco-fail-term-proof-fault a patch first ends
+# the controller's hold a cycle early, and the target passes only when the
+# proof fails; the harness holds one assertion, and the proof writes no
+# trace, since replaying a whole memory test takes longer than the search. Each file is named with the number of assertions that it
+# holds, which are taken out since the proof's reader does not take them.
+FAIL_TERM_FILES := ubr_pkg:0 ubr_clock_gate:0 ubr_mbist:0 ubr_sram_256x32:2
+
+define fail_term_proof
+rm -rf $(1)
+mkdir -p $(1)/src $(1)/rtl
+cp -r $(ECO)/src/rtl $(1)/src/
+$(if $(2),patch -s -p1 -d $(1)/src < $(2))
+for entry in $(FAIL_TERM_FILES); do \
+  $(PYTHON) scripts/strip_assertions.py $(1)/src/rtl/$${entry%%:*}.sv $(1)/rtl/$${entry%%:*}.sv $${entry##*:} || exit 1; \
+done
+cp tests/eco/fail_term.sby tests/eco/fail_term_proof.sv tests/eco/fail_term_models.v $(1)/
+endef
+
+eco-fail-term-proof: $(ECO_RTL) scripts/strip_assertions.py tests/eco/fail_term.sby tests/eco/fail_term_proof.sv tests/eco/fail_term_models.v
+	$(call fail_term_proof,$(ECO)/fail_term)
+	status=0; (cd $(ECO)/fail_term && timeout 1800 sby -f fail_term.sby > proof.log 2>&1) || status=$$?; \
+	  grep "summary: engine_0\|DONE" $(ECO)/fail_term/proof.log; \
+	  if [ $$status -eq 0 ] && grep -q "DONE (PASS" $(ECO)/fail_term/proof.log; then \
+	    echo "FAIL TERM PROOF PASS: the compare flag never holds the test gate open alone"; \
+	  else echo "FAIL TERM PROOF FAIL: exit code $$status"; exit 1; fi
+
+eco-fail-term-proof-fault: $(ECO_RTL) scripts/strip_assertions.py tests/eco/fail_term.sby tests/eco/fail_term_proof.sv \
+    tests/eco/fail_term_models.v tests/eco/short_hold.patch
+	$(call fail_term_proof,$(ECO)/fail_term_fault,tests/eco/short_hold.patch)
+	status=0; (cd $(ECO)/fail_term_fault && timeout 1800 sby -f fail_term.sby > proof.log 2>&1) || status=$$?; \
+	  grep "summary: engine_0\|was asserted in frame\|DONE" $(ECO)/fail_term_fault/proof.log; \
+	  if [ $$status -eq 2 ] && grep -q "summary: engine_0 (abc pdr) returned FAIL" $(ECO)/fail_term_fault/proof.log; then \
+	    echo "FAIL TERM FAULT CAUGHT: tests/eco/short_hold.patch"; \
+	  else echo "FAIL TERM FAULT MISSED: exit code $$status"; exit 1; fi
+
 # eco-equivalence holds only scan_en low, so scan_mode is free. This run
 # gives the tool a copy of the ECO's routed netlist whose controller gate
 # has lost its scan_mode term (scan_mode and done), a change seen in scan
