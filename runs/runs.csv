@@ -63,3 +63,5 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 62,24_choices_split.rst,synthesis,each patched file's part alone moves 1 to 5 of the six MAC products' choices (controller 1; 256x16 wrappers 5; 256x32 wrappers 1); whole patch 4; netlists unchanged byte for byte,not timed,not timed,not timed,not run,not run,not counted,not counted
 63,24_choices_split.rst,density,release 1.1 GDS: every global metal and Activ minimum unmet without metal fill (Metal5 8.88%; Metal1 26.95%); no maximum broken,not timed,not timed,not timed,not run,not run,not counted,not counted
 64,24_choices_split.rst,density,ECO GDS: same rules broken as run 63 (Metal5 9.26%; Metal1 27.10%); no maximum broken,not timed,not timed,not timed,not run,not run,not counted,not counted
+65,25_fail_term_proof.rst,proof,256x32 test gate: compare flag never set while the rest of the enable is low (functional mode; from a core reset; controller and one wrapper with free inputs): proved,not timed,not timed,not timed,not run,not run,not counted,not counted
+66,25_fail_term_proof.rst,proof,same proof on a copy whose trail hold is one cycle: fails at frame 15889 (last compare of a memory test),not timed,not timed,not timed,not run,not run,not counted,not counted
