@@ -158,7 +158,8 @@ TOLERANCE = 0.005
 
 # Figure kinds in table order. Each is compared as the amount by which the
 # model is better than flat timing for the chip: more slack, a shorter
-# minimum period, a later earliest or an earlier latest clock arrival.
+# minimum period, a later earliest or an earlier latest clock arrival, or
+# more pulse width slack at the block's clock pin than at any sink.
 KINDS = {
     "input_setup": "input setup slack",
     "input_hold": "input hold slack",
@@ -169,10 +170,12 @@ KINDS = {
     "tree_max_fall": "latest clock fall",
     "tree_min_rise": "earliest clock rise",
     "tree_min_fall": "earliest clock fall",
+    "pulse_high": "high pulse slack",
+    "pulse_low": "low pulse slack",
 }
 FIELDS = {"mean_arrival": 4, "period": 4, "input_setup": 4, "input_hold": 4, "output_max": 4, "output_min": 4,
           "tree_min_rise": 4, "tree_max_rise": 4, "tree_min_fall": 4, "tree_max_fall": 4,
-          "register_setup": 4, "clock_pin_rise": 6, "clock_pin_fall": 6}
+          "register_setup": 4, "clock_pin_rise": 6, "clock_pin_fall": 6, "pulse_high": 4, "pulse_low": 4}
 
 
 def read_figures(path, corner):
@@ -255,7 +258,7 @@ def compare_corner(corner, model_path, flat_path, harness_path):
     rows = []
     for key, value in flat.items():
         kind, name, clock = key
-        if kind in ("input_setup", "input_hold", "output_max", "output_min"):
+        if kind in ("input_setup", "input_hold", "output_max", "output_min", "pulse_high", "pulse_low"):
             if key not in harness:
                 problem(f"{corner}: the model has no {KINDS[kind]} of {name} on {clock}")
                 rows.append((kind, name, clock, value, None, None))
@@ -289,10 +292,11 @@ def compare_corner(corner, model_path, flat_path, harness_path):
     if not clocks:
         problem(f"{corner}: {flat_path} names no clock")
     for clock in clocks:
-        for kind in ("register_setup", "tree_min_rise", "tree_max_rise", "tree_min_fall", "tree_max_fall"):
+        for kind in ("register_setup", "tree_min_rise", "tree_max_rise", "tree_min_fall", "tree_max_fall",
+                     "pulse_high", "pulse_low"):
             if (kind, clock, clock) not in flat:
                 problem(f"{corner}: {flat_path} gives no {kind} of {clock}")
-        for kind in ("clock_pin_rise", "clock_pin_fall"):
+        for kind in ("clock_pin_rise", "clock_pin_fall", "pulse_high", "pulse_low"):
             if (kind, clock, clock) not in harness:
                 problem(f"{corner}: {harness_path} gives no {kind} of {clock}")
         if flat.get(("mean_arrival", "-", clock)) != harness.get(("mean_arrival", "-", clock)):

@@ -362,6 +362,58 @@ foreach clock $clocks {
 }
 
 # ----------------------------------------------------------------------------
+# Minimum pulse widths
+# ----------------------------------------------------------------------------
+
+# OpenSTA leaves out the pulse width checks of a clock that a path exception
+# starts from, so the exceptions between the clocks are taken off first.
+# They bound data paths alone, and every figure above is already written.
+# Flat: the least slack of each clock's high and low pulse over every sink.
+# Model: the slack at the block's clock pin, where the model's own minimum
+# pulse width stands for all of its sinks.
+foreach from $clocks {
+  foreach to $clocks {
+    unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+with_output_to_variable text {report_check_types -min_pulse_width -verbose -digits 4 -max_count 1000000}
+set pulse [dict create]
+set pin ""
+set clock ""
+set level ""
+set checks 0
+foreach line [split $text "\n"] {
+  if {[regexp {^Pin: (\S+)} $line -> pin]} {
+    set clock ""
+    set level ""
+  } elseif {$clock eq "" && [regexp {^\s*\S+\s+\S+\s+clock (\S+) \((rise|fall) edge\)} $line -> clock]} {
+  } elseif {[regexp {required pulse width \((high|low)\)} $line -> level]} {
+  } elseif {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+    if {$pin eq "" || $clock eq "" || $level eq ""} {
+      fail "unparsed pulse width check ending in: $line"
+    }
+    if {$side eq "model" && $pin ne "u_block/$clock"} {
+      fail "pulse width check of the model at $pin, not at the block's clock pin"
+    }
+    set key "$level $clock"
+    if {![dict exists $pulse $key] || $slack < [dict get $pulse $key]} {
+      dict set pulse $key $slack
+    }
+    incr checks
+    set pin ""
+  }
+}
+foreach clock $clocks {
+  foreach level {high low} {
+    if {![dict exists $pulse "$level $clock"]} {
+      fail "no $level pulse width check of $clock"
+    }
+    puts $out [format "pulse_%s %s %s %.4f" $level $clock $clock [dict get $pulse "$level $clock"]]
+  }
+}
+puts "pulse width checks read: $checks"
+
+# ----------------------------------------------------------------------------
 # Register to register
 # ----------------------------------------------------------------------------
 

@@ -365,3 +365,12 @@ build   = "python3 tests/faults/damage.py check-margin build/views/ubr_engine_sl
 command = "make -o build/flow/9_final.odb -o build/flow/9_final.def -o build/flow/9_final.v -o build/checks/parasitics/slow.spef -o build/checks/parasitics/nominal.spef -o build/checks/parasitics/fast.spef -o build/views/ubr_engine.lef -o build/views/ubr_engine.v -o build/views/ubr_engine_slow.lib -o build/views/ubr_engine_typical.lib -o build/views/ubr_engine_fast.lib check-models"
 says    = "FAIL  slow input_setup chan_valid"
 needs   = ["build/flow/9_final.def", "build/views/ubr_engine.v", "build/views/ubr_engine_*.spef", "build/checks/parasitics/*.spef"]
+
+# Timing models: the slow model's minimum pulse widths of core_clk lowered
+# by 0.3 ns, with its harness figures removed so that they are timed again
+[[fault]]
+name    = "optimistic_model_pulse"
+build   = "python3 tests/faults/damage.py check-margin build/views/ubr_engine_slow.lib core_clk min_pulse_width -0.3 && rm -f build/checks/models/slow_model.txt"
+command = "make -o build/flow/9_final.odb -o build/flow/9_final.def -o build/flow/9_final.v -o build/checks/parasitics/slow.spef -o build/checks/parasitics/nominal.spef -o build/checks/parasitics/fast.spef -o build/views/ubr_engine.lef -o build/views/ubr_engine.v -o build/views/ubr_engine_slow.lib -o build/views/ubr_engine_typical.lib -o build/views/ubr_engine_fast.lib check-models"
+says    = "FAIL  slow pulse_high core_clk"
+needs   = ["build/flow/9_final.def", "build/views/ubr_engine.v", "build/views/ubr_engine_*.spef", "build/checks/parasitics/*.spef"]

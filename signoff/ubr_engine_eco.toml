@@ -403,3 +403,12 @@ build   = "python3 tests/faults/damage.py check-margin build/eco/views/ubr_engin
 command = "make ECO_KEEP='build/eco/checks/parasitics/slow.spef build/eco/checks/parasitics/nominal.spef build/eco/checks/parasitics/fast.spef build/eco/views/ubr_engine.lef build/eco/views/ubr_engine.v build/eco/views/ubr_engine_slow.lib build/eco/views/ubr_engine_typical.lib build/eco/views/ubr_engine_fast.lib' on-eco-check-models"
 says    = "FAIL  slow input_setup chan_valid"
 needs   = ["build/eco/flow/9_final.def", "build/eco/views/ubr_engine.v", "build/eco/views/ubr_engine_*.spef", "build/eco/checks/parasitics/*.spef"]
+
+# Timing models: the slow model's minimum pulse widths of core_clk lowered
+# by 0.3 ns, with its harness figures removed so that they are timed again
+[[fault]]
+name    = "optimistic_model_pulse"
+build   = "python3 tests/faults/damage.py check-margin build/eco/views/ubr_engine_slow.lib core_clk min_pulse_width -0.3 && rm -f build/eco/checks/models/slow_model.txt"
+command = "make ECO_KEEP='build/eco/checks/parasitics/slow.spef build/eco/checks/parasitics/nominal.spef build/eco/checks/parasitics/fast.spef build/eco/views/ubr_engine.lef build/eco/views/ubr_engine.v build/eco/views/ubr_engine_slow.lib build/eco/views/ubr_engine_typical.lib build/eco/views/ubr_engine_fast.lib' on-eco-check-models"
+says    = "FAIL  slow pulse_high core_clk"
+needs   = ["build/eco/flow/9_final.def", "build/eco/views/ubr_engine.v", "build/eco/views/ubr_engine_*.spef", "build/eco/checks/parasitics/*.spef"]
