@@ -316,14 +316,25 @@ signoff: $(FLOW)/9_final.gds $(ROUTED) $(BUILD)/views/SHA256SUMS
 # cannot write it, so a layout that moves them is recorded first with
 # SIGNOFF_ARGS=--record and the record committed. The frozen release's
 # layout and sign-off come first, then the ECO on its database and the
-# ECO's sign-off. Both run to the end, and the release fails if either
-# fails.
+# ECO's sign-off, then the kit's whole DRC deck on both layouts. All run to
+# the end, and the release fails if any fails.
 release:
 	rm -rf $(BUILD)/*
 	status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release || status=1; \
 	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS=--release || status=1; \
+	$(MAKE) --no-print-directory -k drc-extra eco-drc-extra || status=1; \
 	exit $$status
+
+# The kit's whole DRC deck with its extra rules, which sign-off leaves out of
+# a release run of a block over 10,000 cells: sign-off's drc check alone,
+# outside the release bars, on release 1.1's layout and on the ECO's.
+.PHONY: drc-extra eco-drc-extra
+drc-extra: $(FLOW)/9_final.gds $(ROUTED)
+	$(SIGNOFF) --only drc --out $(BUILD)/drc_extra
+
+eco-drc-extra: $(ECO_OUTPUTS)
+	$(ECO_SIGNOFF) --only drc --out $(ECO)/drc_extra
 
 # Timing, limits and clocks alone, for use between layouts
 signoff-timing: $(FLOW)/9_final.gds $(ROUTED)
