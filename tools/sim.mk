@@ -140,6 +140,19 @@ $(SIM_CMD) --timescale 1ns/1ps $(1) $(BENCH_MODELS) tests/eco/ubr_count_window_t
 endef
 
 # ----------------------------------------------------------------------------
+# Crossing reset release in test mode capture, on RTL
+# ----------------------------------------------------------------------------
+
+# $(1) design files, package first, $(2) output folder, $(3) plusargs
+define crossing_reset_simulation
+$(SIM_CMD) --timescale 1ns/1ps $(1) $(BENCH_MODELS) tests/eco/ubr_crossing_reset_tb.sv \
+  --top ubr_crossing_reset_tb $(3) > $(2)/simulation.log 2>&1; status=$$?; \
+  grep -v "warning:" $(2)/simulation.log; \
+  test $$status -eq 0 && grep -q "^CROSSING RESET PASS" $(2)/simulation.log && \
+  ! grep -q "^CROSSING RESET FAIL" $(2)/simulation.log
+endef
+
+# ----------------------------------------------------------------------------
 # Memory test run on a netlist, dumped over a window
 # ----------------------------------------------------------------------------
 
