@@ -593,7 +593,8 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
         eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
-        eco-count-window-race-fault eco-capture-fault equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
+        eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-fault eco-capture-fault \
+        equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
         eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault
 
 ECO         := $(BUILD)/eco
@@ -723,6 +724,7 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-capture-coverage || status=1; \
 	$(MAKE) --no-print-directory eco-count-window-test eco-count-window-netlist || status=1; \
+	$(MAKE) --no-print-directory eco-crossing-reset-test || status=1; \
 	exit $$status
 
 $(ECO)/views/SHA256SUMS: $(ECO_OUTPUTS)
@@ -785,12 +787,12 @@ COUNT_WINDOW_RTL  ?= $(ECO_RTL)
 COUNT_WINDOW_DIR  ?= $(ECO)/count_window
 COUNT_WINDOW_ARGS ?=
 
-eco-count-window-test: $(ECO_RTL) $(COUNT_WINDOW_RTL) tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+eco-count-window-test: $(ECO_RTL) $(COUNT_WINDOW_RTL) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
 	mkdir -p $(COUNT_WINDOW_DIR)
 	$(call count_window_simulation,$(COUNT_WINDOW_RTL),$(COUNT_WINDOW_DIR),$(COUNT_WINDOW_ARGS))
 
 # The same sweep on the ECO's routed netlist
-eco-count-window-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+eco-count-window-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
 	mkdir -p $(ECO)/count_window_netlist
 	$(call count_window_simulation,$(ECO)/src/rtl/ubr_pkg.sv $(ECO_FLOW)/9_final.v,$(ECO)/count_window_netlist,)
 
@@ -806,7 +808,7 @@ COUNT_WINDOW_FAULT_ARGS ?= +core_period_ns=12
 COUNT_WINDOW_FAULT_DIR := $(ECO)/count_window_fault
 COUNT_WINDOW_FAULT_RTL := $(addprefix $(COUNT_WINDOW_FAULT_DIR)/src/,$(RTL_FILES))
 
-eco-count-window-fault: $(ECO_RTL) $(COUNT_WINDOW_PATCH) tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+eco-count-window-fault: $(ECO_RTL) $(COUNT_WINDOW_PATCH) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
 	rm -rf $(COUNT_WINDOW_FAULT_DIR)
 	mkdir -p $(COUNT_WINDOW_FAULT_DIR)
 	cp -r $(ECO)/src $(COUNT_WINDOW_FAULT_DIR)/src
@@ -826,7 +828,7 @@ COUNT_WINDOW_RACE_PATCH     ?= tests/eco/ring_request_ignored.patch
 COUNT_WINDOW_RACE_FAULT_DIR := $(ECO)/count_window_race_fault
 COUNT_WINDOW_RACE_FAULT_RTL := $(addprefix $(COUNT_WINDOW_RACE_FAULT_DIR)/src/,$(RTL_FILES))
 
-eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr_count_window_tb.sv tb/ubr_sram_models.sv
+eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
 	rm -rf $(COUNT_WINDOW_RACE_FAULT_DIR)
 	mkdir -p $(COUNT_WINDOW_RACE_FAULT_DIR)
 	cp -r $(ECO)/src $(COUNT_WINDOW_RACE_FAULT_DIR)/src
@@ -836,6 +838,43 @@ eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr
 	grep -q "^COUNT WINDOW FAIL" $(COUNT_WINDOW_RACE_FAULT_DIR)/simulation.log || \
 	  (echo "COUNT WINDOW FAULT FAIL: the run reached no verdict"; exit 1)
 	@echo "COUNT WINDOW FAULT CAUGHT"
+
+# Release of the crossing reset in test mode capture, on the patched copy.
+# At 7.52 ns and at five slower core periods, six core phases each, a
+# short and a long pulse of the core reset, the ring reset and both resets
+# are applied. Each is followed by a CTRL write whose address word lands two
+# or one ring edges before the edge at which the ring node must resume, on
+# that edge or one after it. The earlier writes must be refused and the
+# later ones accepted and run within the crossing window.
+# CROSSING_RESET_RTL takes other design files, package first, such as the
+# frozen RTL, and CROSSING_RESET_ARGS the bench's plusargs.
+CROSSING_RESET_RTL  ?= $(ECO_RTL)
+CROSSING_RESET_DIR  ?= $(ECO)/crossing_reset
+CROSSING_RESET_ARGS ?=
+
+eco-crossing-reset-test: $(ECO_RTL) $(CROSSING_RESET_RTL) tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
+	mkdir -p $(CROSSING_RESET_DIR)
+	$(call crossing_reset_simulation,$(CROSSING_RESET_RTL),$(CROSSING_RESET_DIR),$(CROSSING_RESET_ARGS))
+
+# The same run on a copy of the patched RTL whose ring node resumes three
+# ring edges after the flag release, whatever the core clock, while the
+# core side may still be in its crossing reset. It passes only when the
+# bench itself reports the fault, so a copy that does not build counts as
+# a failure.
+CROSSING_RESET_PATCH     ?= tests/eco/early_ring_resume.patch
+CROSSING_RESET_FAULT_DIR := $(ECO)/crossing_reset_fault
+CROSSING_RESET_FAULT_RTL := $(addprefix $(CROSSING_RESET_FAULT_DIR)/src/,$(RTL_FILES))
+
+eco-crossing-reset-fault: $(ECO_RTL) $(CROSSING_RESET_PATCH) tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
+	rm -rf $(CROSSING_RESET_FAULT_DIR)
+	mkdir -p $(CROSSING_RESET_FAULT_DIR)
+	cp -r $(ECO)/src $(CROSSING_RESET_FAULT_DIR)/src
+	patch -s -p1 -d $(CROSSING_RESET_FAULT_DIR)/src < $(CROSSING_RESET_PATCH)
+	if ( $(call crossing_reset_simulation,$(CROSSING_RESET_FAULT_RTL),$(CROSSING_RESET_FAULT_DIR),) ); then \
+	  echo "CROSSING RESET FAULT MISSED: $(CROSSING_RESET_PATCH)"; exit 1; fi
+	grep -q "^CROSSING RESET FAIL" $(CROSSING_RESET_FAULT_DIR)/simulation.log || \
+	  (echo "CROSSING RESET FAULT FAIL: the run reached no verdict"; exit 1)
+	@echo "CROSSING RESET FAULT CAUGHT"
 
 # Stuck-at faults in the enables of the ECO's clock gates, tested by one
 # scan capture cycle of random patterns with scan_mode high and scan_en
