@@ -593,7 +593,7 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
         eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
-        eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-fault eco-capture-fault \
+        eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault eco-capture-fault \
         equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
         eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault
 
@@ -724,7 +724,7 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-capture-coverage || status=1; \
 	$(MAKE) --no-print-directory eco-count-window-test eco-count-window-netlist || status=1; \
-	$(MAKE) --no-print-directory eco-crossing-reset-test || status=1; \
+	$(MAKE) --no-print-directory eco-crossing-reset-test eco-crossing-reset-netlist || status=1; \
 	exit $$status
 
 $(ECO)/views/SHA256SUMS: $(ECO_OUTPUTS)
@@ -855,6 +855,12 @@ CROSSING_RESET_ARGS ?=
 eco-crossing-reset-test: $(ECO_RTL) $(CROSSING_RESET_RTL) tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
 	mkdir -p $(CROSSING_RESET_DIR)
 	$(call crossing_reset_simulation,$(CROSSING_RESET_RTL),$(CROSSING_RESET_DIR),$(CROSSING_RESET_ARGS))
+
+# The same run on the ECO's routed netlist
+eco-crossing-reset-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh \
+                            tb/ubr_sram_models.sv
+	mkdir -p $(ECO)/crossing_reset_netlist
+	$(call crossing_reset_simulation,$(ECO)/src/rtl/ubr_pkg.sv $(ECO_FLOW)/9_final.v,$(ECO)/crossing_reset_netlist,)
 
 # The same run on a copy of the patched RTL whose ring node resumes three
 # ring edges after the flag release, whatever the core clock, while the
