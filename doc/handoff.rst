@@ -62,7 +62,13 @@ In run 42 no figure of the models was better than flat timing by more
 than 1.2 ps (an input hold check at the slow corner). The minimum period of
 ``core_clk`` is 6.601 ns at the slow corner, 5.4 ps above flat
 register-to-register timing, and the largest pessimism is 0.530 ns on the
-setup check of ``core_rst_n`` against ``core_clk``.
+setup check of ``core_rst_n`` against ``core_clk``. From run 69 on the
+check also compares each clock's high and low minimum pulse width with the
+least slack over the flat block's clock sinks. The models' pulse widths are
+27 to 349 ps more pessimistic (``runs/26_pulse_widths_and_deck.rst``). The
+chip's own timer may report no pulse width check of a clock that a path
+exception starts from, as OpenSTA does, so the chip must check that its
+report contains them.
 
 The views of release 1.2 differ from those of release 1.1 in the three
 timing models and the resolved constraints, which follow the ECO's clock
@@ -414,13 +420,14 @@ The open items of the block at release are listed below, each with its
 reason.
 
 1. The timing models are held to flat timing at each port's worst path
-   and at the slews and loads of the block's port budgets only. Other
-   slews and loads, the minimum pulse widths and the shift mode are not
-   compared (section 1).
+   and at the slews and loads of the block's port budgets only, and in
+   each clock's minimum pulse width. Other slews and loads are not
+   compared, and the shift mode has no model (section 1).
 2. The IR drop was computed with ideal supplies at the block's pins. The
    chip's grid and bumps are not in it.
-3. DRC ran without the density rules, and sign-off treats the SRAMs as
-   black boxes in DRC and LVS, so their inside is not checked here. The
+3. DRC ran with the kit's extra rules but without the density rules, and
+   sign-off treats the SRAMs as black boxes in DRC and LVS, so their
+   inside is not checked here. The
    block has no metal fill, and its layer densities are under the kit's
    minimums (section 7).
 4. Power comes from zero-delay activity, so glitch power is left out.
@@ -431,10 +438,11 @@ reason.
    (interface specification, 8.2), because a copy meets the one-cycle
    window too rarely; a bad copy of the RTL that breaks it passed the
    testbench.
-6. The bench checks test mode in capture at the functional clock periods
-   only. Shift is covered by the scan shift simulation of the routed
-   netlist, and the end of the crossing reset with a core clock slower
-   than a third of the ring clock is not checked.
+6. The locked bench checks test mode in capture at the functional clock
+   periods only, and shift is covered by the scan shift simulation of the
+   routed netlist. The end of the crossing reset with a core clock slower
+   than a third of the ring clock is checked by a separate bench that
+   probes with one kind of write only (``runs/26_pulse_widths_and_deck.rst``).
 7. The RTL check proved all but 382 of 14,620 compare points (MAC
    products), which rest on 20,000 random cycles.
 8. The kit's current density limits hold for 11 years at 105 C, not the

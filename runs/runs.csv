@@ -65,3 +65,9 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 64,24_choices_split.rst,density,ECO GDS: same rules broken as run 63 (Metal5 9.26%; Metal1 27.10%); no maximum broken,not timed,not timed,not timed,not run,not run,not counted,not counted
 65,25_fail_term_proof.rst,proof,256x32 test gate: compare flag never set while the rest of the enable is low (functional mode; from a core reset; controller and one wrapper with free inputs): proved,not timed,not timed,not timed,not run,not run,not counted,not counted
 66,25_fail_term_proof.rst,proof,same proof on a copy whose trail hold is one cycle: fails at frame 15889 (last compare of a memory test),not timed,not timed,not timed,not run,not run,not counted,not counted
+67,26_pulse_widths_and_deck.rst,sign-off,ECO equiv check alone on signoff 1.6d: the same 104 MAC product registers undecided (634 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+68,26_pulse_widths_and_deck.rst,drc,ECO GDS: sign-off drc check alone with the kit's extra rules: 862 rules; no marker (722 s),not timed,not timed,not timed,not run,0,not counted,not counted
+69,26_pulse_widths_and_deck.rst,views,model check with minimum pulse widths on both layouts: every model 27 to 349 ps more pessimistic than the flat sinks; 765 figures pass,not timed,not timed,not timed,not run,not run,not counted,not counted
+70,26_pulse_widths_and_deck.rst,sign-off,ECO faults check alone: 11 of 11 planted faults caught; optimistic_model_pulse among them (877 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+71,26_pulse_widths_and_deck.rst,release,make release at 2e43942: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone (104 registers undecided); own checks pass; whole DRC deck passes on both GDS; figures equal to run 61,0.925,0.000,0.043,0,0,35750,595051
+72,26_pulse_widths_and_deck.rst,bench,crossing reset bench at 7.52 to 100 ns core clocks: 1152 trials pass on the patched RTL; the frozen RTL and the routed netlist; a copy resuming at F + 3 fails 304,not timed,not timed,not timed,not run,not run,not counted,not counted
