@@ -531,10 +531,11 @@ $(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast
 # ----------------------------------------------------------------------------
 
 # A harness holds each model under the functional constraints and is timed
-# against the routed block with the same parasitics, port by port, along
-# with the minimum period, the clock tree paths and each clock's high and
-# low minimum pulse width. A figure of a model that is better than flat
-# timing by more than 5 ps fails.
+# against the routed block with the same parasitics, port by port at the
+# port budgets and at a strong and a weak driver with light and heavy
+# loads, along with the minimum period, the clock tree paths and each
+# clock's high and low minimum pulse width. A figure of a model that is
+# better than flat timing by more than 5 ps fails.
 MODEL_SESSION  = $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/model_check.tcl
 
 $(MODEL_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(CONSTRAINTS)

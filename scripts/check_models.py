@@ -173,9 +173,14 @@ KINDS = {
     "pulse_high": "high pulse slack",
     "pulse_low": "low pulse slack",
 }
+PORT_KINDS = ("input_setup", "input_hold", "output_max", "output_min")
+for point in ("sharp", "soft"):
+    for kind in PORT_KINDS:
+        KINDS[f"{kind}@{point}"] = f"{KINDS[kind]}, {point}"
 FIELDS = {"mean_arrival": 4, "period": 4, "input_setup": 4, "input_hold": 4, "output_max": 4, "output_min": 4,
           "tree_min_rise": 4, "tree_max_rise": 4, "tree_min_fall": 4, "tree_max_fall": 4,
-          "register_setup": 4, "clock_pin_rise": 6, "clock_pin_fall": 6, "pulse_high": 4, "pulse_low": 4}
+          "register_setup": 4, "clock_pin_rise": 6, "clock_pin_fall": 6, "pulse_high": 4, "pulse_low": 4,
+          **{kind: 4 for kind in KINDS if "@" in kind}}
 
 
 def read_figures(path, corner):
@@ -258,7 +263,7 @@ def compare_corner(corner, model_path, flat_path, harness_path):
     rows = []
     for key, value in flat.items():
         kind, name, clock = key
-        if kind in ("input_setup", "input_hold", "output_max", "output_min", "pulse_high", "pulse_low"):
+        if kind.split("@")[0] in PORT_KINDS + ("pulse_high", "pulse_low"):
             if key not in harness:
                 problem(f"{corner}: the model has no {KINDS[kind]} of {name} on {clock}")
                 rows.append((kind, name, clock, value, None, None))
@@ -286,7 +291,7 @@ def compare_corner(corner, model_path, flat_path, harness_path):
                 model = early + interpolate(*tree, slew)
                 rows.append((kind, "-", clock, value, model, model - value))
     for key in harness:
-        if key[0] in ("input_setup", "input_hold", "output_max", "output_min") and key not in flat:
+        if key[0].split("@")[0] in PORT_KINDS and key not in flat:
             print(f"note: {corner}: the model has a {KINDS[key[0]]} of {key[1]} on {key[2]} that flat timing has not")
     clocks = sorted(key[2] for key in flat if key[0] == "period")
     if not clocks:
@@ -301,8 +306,10 @@ def compare_corner(corner, model_path, flat_path, harness_path):
                 problem(f"{corner}: {harness_path} gives no {kind} of {clock}")
         if flat.get(("mean_arrival", "-", clock)) != harness.get(("mean_arrival", "-", clock)):
             problem(f"{corner}: the harness was not timed with the flat mean arrival of {clock}")
-    if not any(row[0] == "input_setup" for row in rows) or not any(row[0] == "output_max" for row in rows):
-        problem(f"{corner}: no port figures")
+    for suffix in ("", "@sharp", "@soft"):
+        kinds = {row[0] for row in rows}
+        if f"input_setup{suffix}" not in kinds or f"output_max{suffix}" not in kinds:
+            problem(f"{corner}: no port figures{' at ' + suffix[1:] if suffix else ''}")
     return rows
 
 
@@ -315,28 +322,28 @@ def compare(paths, figure_dir):
         if rows is None:
             continue
         print(f"\n{corner} corner: {model_path} against flat timing (ns, gain: how much better the model is)")
-        print(f"  {'check':20s} {'port':18s} {'clock':9s} {'flat':>9s} {'model':>9s} {'gain':>8s}")
+        print(f"  {'check':25s} {'port':18s} {'clock':9s} {'flat':>9s} {'model':>9s} {'gain':>8s}")
         order = list(KINDS)
         for kind, name, clock, flat_value, model_value, better in sorted(
                 rows, key=lambda row: (order.index(row[0]), row[2], row[1])):
             if better is None:
-                print(f"  {KINDS[kind]:20s} {name:18s} {clock:9s} {flat_value:9.4f} {'none':>9s} {'':>8s}  FAIL")
+                print(f"  {KINDS[kind]:25s} {name:18s} {clock:9s} {flat_value:9.4f} {'none':>9s} {'':>8s}  FAIL")
                 continue
             mark = ""
             if better > TOLERANCE:
                 mark = "  FAIL"
                 failures.append((better, corner, kind, name, clock))
                 print(f"FAIL  {corner} {kind} {name} {clock}: model better than flat by {better:+.4f} ns")
-            print(f"  {KINDS[kind]:20s} {name:18s} {clock:9s} {flat_value:9.4f} {model_value:9.4f} "
+            print(f"  {KINDS[kind]:25s} {name:18s} {clock:9s} {flat_value:9.4f} {model_value:9.4f} "
                   f"{better:+8.4f}{mark}")
         for kind in KINDS:
             gains = [row[5] for row in rows if row[0] == kind and row[5] is not None]
             if gains:
                 summary.append((corner, kind, len(gains), max(gains), min(gains)))
 
-    print(f"\n{'corner':8s} {'check':20s} {'figures':>7s} {'greatest gain':>14s} {'greatest loss':>14s}")
+    print(f"\n{'corner':8s} {'check':25s} {'figures':>7s} {'greatest gain':>14s} {'greatest loss':>14s}")
     for corner, kind, count, best, worst in summary:
-        print(f"{corner:8s} {KINDS[kind]:20s} {count:7d} {best:+14.4f} {-worst:+14.4f}")
+        print(f"{corner:8s} {KINDS[kind]:25s} {count:7d} {best:+14.4f} {-worst:+14.4f}")
     if problems or failures:
         text = f"{len(failures)} figures better than flat timing by more than {TOLERANCE * 1000:.0f} ps"
         if failures:

@@ -275,28 +275,64 @@ proc worst {args} {
   return [tcl::mathfunc::min {*}$slacks]
 }
 
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  set direction [get_property $port direction]
-  if {$name in $clocks} {
-    continue
-  }
-  foreach clock $clocks {
-    if {$direction eq "input"} {
-      set setup [worst -from $port -to [get_clocks $clock] -path_delay max]
-      set hold  [worst -from $port -to [get_clocks $clock] -path_delay min]
-      set kinds [list input_setup $setup input_hold $hold]
-    } else {
-      set setup [worst -from [get_clocks $clock] -to $port -path_delay max]
-      set hold  [worst -from [get_clocks $clock] -to $port -path_delay min]
-      set kinds [list output_max $setup output_min $hold]
+proc port_figures {out suffix} {
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name in $::clocks} {
+      continue
     }
-    foreach {kind slack} $kinds {
-      if {$slack ne ""} {
-        puts $out [format "%s %s %s %.4f" $kind $name $clock $slack]
+    foreach clock $::clocks {
+      if {$direction eq "input"} {
+        set setup [worst -from $port -to [get_clocks $clock] -path_delay max]
+        set hold  [worst -from $port -to [get_clocks $clock] -path_delay min]
+        set kinds [list input_setup $setup input_hold $hold]
+      } else {
+        set setup [worst -from [get_clocks $clock] -to $port -path_delay max]
+        set hold  [worst -from [get_clocks $clock] -to $port -path_delay min]
+        set kinds [list output_max $setup output_min $hold]
+      }
+      foreach {kind slack} $kinds {
+        if {$slack ne ""} {
+          puts $out [format "%s%s %s %s %.4f" $kind $suffix $name $clock $slack]
+        }
       }
     }
   }
+}
+
+port_figures $out ""
+
+# ----------------------------------------------------------------------------
+# Other slews and loads
+# ----------------------------------------------------------------------------
+
+# The chip may drive and load the ports otherwise than the budgets assume,
+# so the port figures are written again with a strong driver and a light
+# load, and with a weak driver behind 0.1 pF of wire and a heavy load. The
+# weak driver's delay then depends on the pin capacitance that each side
+# shows. The clock ports keep their drivers, so the clock trees stay as
+# above.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clocks} {
+    lappend data_inputs $port
+  }
+}
+foreach {point driver wire load} {
+  sharp sg13g2_buf_16 0.0 0.005
+  soft  sg13g2_buf_1  0.1 0.100
+} {
+  set_driving_cell -lib_cell $driver -pin X $data_inputs
+  set_load $wire $data_inputs
+  set_load $load [all_outputs]
+
+  # The parasitics are read again, because OpenSTA keeps each net's reduced
+  # parasitics with the port loads of its first delay calculation.
+  if {$side eq "flat"} {
+    read_spef $::env(SPEF)
+  }
+  port_figures $out "@$point"
 }
 
 # ----------------------------------------------------------------------------

@@ -374,3 +374,13 @@ build   = "python3 tests/faults/damage.py check-margin build/views/ubr_engine_sl
 command = "make -o build/flow/9_final.odb -o build/flow/9_final.def -o build/flow/9_final.v -o build/checks/parasitics/slow.spef -o build/checks/parasitics/nominal.spef -o build/checks/parasitics/fast.spef -o build/views/ubr_engine.lef -o build/views/ubr_engine.v -o build/views/ubr_engine_slow.lib -o build/views/ubr_engine_typical.lib -o build/views/ubr_engine_fast.lib check-models"
 says    = "FAIL  slow pulse_high core_clk"
 needs   = ["build/flow/9_final.def", "build/views/ubr_engine.v", "build/views/ubr_engine_*.spef", "build/checks/parasitics/*.spef"]
+
+# Timing models: the slow model's capacitance of mbist_start lowered by
+# 4 fF, which only the weak driver's figures show, with its harness figures
+# removed so that they are timed again
+[[fault]]
+name    = "optimistic_model_pin_cap"
+build   = "python3 tests/faults/damage.py pin-capacitance build/views/ubr_engine_slow.lib mbist_start -0.004 && rm -f build/checks/models/slow_model.txt"
+command = "make -o build/flow/9_final.odb -o build/flow/9_final.def -o build/flow/9_final.v -o build/checks/parasitics/slow.spef -o build/checks/parasitics/nominal.spef -o build/checks/parasitics/fast.spef -o build/views/ubr_engine.lef -o build/views/ubr_engine.v -o build/views/ubr_engine_slow.lib -o build/views/ubr_engine_typical.lib -o build/views/ubr_engine_fast.lib check-models"
+says    = "FAIL  slow input_setup@soft mbist_start"
+needs   = ["build/flow/9_final.def", "build/views/ubr_engine.v", "build/views/ubr_engine_*.spef", "build/checks/parasitics/*.spef"]

@@ -412,3 +412,13 @@ build   = "python3 tests/faults/damage.py check-margin build/eco/views/ubr_engin
 command = "make ECO_KEEP='build/eco/checks/parasitics/slow.spef build/eco/checks/parasitics/nominal.spef build/eco/checks/parasitics/fast.spef build/eco/views/ubr_engine.lef build/eco/views/ubr_engine.v build/eco/views/ubr_engine_slow.lib build/eco/views/ubr_engine_typical.lib build/eco/views/ubr_engine_fast.lib' on-eco-check-models"
 says    = "FAIL  slow pulse_high core_clk"
 needs   = ["build/eco/flow/9_final.def", "build/eco/views/ubr_engine.v", "build/eco/views/ubr_engine_*.spef", "build/eco/checks/parasitics/*.spef"]
+
+# Timing models: the slow model's capacitance of mbist_start lowered by
+# 4 fF, which only the weak driver's figures show, with its harness figures
+# removed so that they are timed again
+[[fault]]
+name    = "optimistic_model_pin_cap"
+build   = "python3 tests/faults/damage.py pin-capacitance build/eco/views/ubr_engine_slow.lib mbist_start -0.004 && rm -f build/eco/checks/models/slow_model.txt"
+command = "make ECO_KEEP='build/eco/checks/parasitics/slow.spef build/eco/checks/parasitics/nominal.spef build/eco/checks/parasitics/fast.spef build/eco/views/ubr_engine.lef build/eco/views/ubr_engine.v build/eco/views/ubr_engine_slow.lib build/eco/views/ubr_engine_typical.lib build/eco/views/ubr_engine_fast.lib' on-eco-check-models"
+says    = "FAIL  slow input_setup@soft mbist_start"
+needs   = ["build/eco/flow/9_final.def", "build/eco/views/ubr_engine.v", "build/eco/views/ubr_engine_*.spef", "build/eco/checks/parasitics/*.spef"]

@@ -160,14 +160,19 @@ def tie_pin(args):
 # Liberty model
 # ----------------------------------------------------------------------------
 
+def pin_line(lines, pin):
+    start = next((number for number, line in enumerate(lines)
+                  if re.match(rf'\s*pin\s*\(\s*"?{re.escape(pin)}"?\s*\)', line)), None)
+    if start is None:
+        stop(f"pin {pin} not found")
+    return start
+
+
 # Every constraint table of the pin's checks of one type is moved by the
 # amount, as a writer that lost part of a path would do.
 def check_margin(args):
     lines = read(args.file).split("\n")
-    start = next((number for number, line in enumerate(lines)
-                  if re.match(rf'\s*pin\s*\(\s*"?{re.escape(args.pin)}"?\s*\)', line)), None)
-    if start is None:
-        stop(f"pin {args.pin} not found")
+    start = pin_line(lines, args.pin)
     depth = 0
     in_check = False
     moved = 0
@@ -186,6 +191,25 @@ def check_margin(args):
             break
     if moved == 0:
         stop(f"pin {args.pin} has no {args.type} check")
+    write(args.file, "\n".join(lines))
+
+
+# Every capacitance of the pin, ranges included, is moved by the amount, as
+# a writer that lost part of the pin's net would do.
+def pin_capacitance(args):
+    lines = read(args.file).split("\n")
+    start = pin_line(lines, args.pin)
+    moved = 0
+    for number in range(start + 1, len(lines)):
+        line = lines[number]
+        if re.match(r"\s*timing\s*\(\s*\)", line) or re.match(r"\s*pin\s*\(", line):
+            break
+        if re.match(r"\s*(rise_|fall_)?capacitance(_range)?\s*[:(]", line):
+            lines[number] = re.sub(r"\d+\.\d+(?:[eE][-+]?\d+)?",
+                                   lambda match: f"{float(match.group()) + args.amount:.6f}", line)
+            moved += 1
+    if moved == 0:
+        stop(f"pin {args.pin} has no capacitance")
     write(args.file, "\n".join(lines))
 
 
@@ -239,6 +263,12 @@ command.add_argument("pin")
 command.add_argument("type")
 command.add_argument("amount", type=float)
 command.set_defaults(run=check_margin)
+
+command = commands.add_parser("pin-capacitance", help="move a pin's capacitance in a Liberty model")
+command.add_argument("file")
+command.add_argument("pin")
+command.add_argument("amount", type=float)
+command.set_defaults(run=pin_capacitance)
 
 args = parser.parse_args()
 args.run(args)
