@@ -436,15 +436,18 @@ xcheck-netlist: $(XCHECK_NETLIST) tb/ubr_xcheck_tb.sv
 VIEWS       := $(BUILD)/views
 VIEW_RUN    := $(VIEWS)/run
 FINAL_DB    := $(FLOW)/9_final.odb
-SMALL_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_typical.lib $(DESIGN)_fast.lib \
-               $(DESIGN).sdc $(DESIGN).scan
+FUNC_LIBS   := $(DESIGN)_slow.lib $(DESIGN)_typical.lib $(DESIGN)_fast.lib
+SHIFT_LIBS  := $(DESIGN)_shift_slow.lib $(DESIGN)_shift_typical.lib $(DESIGN)_shift_fast.lib
+SMALL_VIEWS := $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS) $(DESIGN).sdc $(DESIGN).scan
 LARGE_VIEWS := $(DESIGN).v $(DESIGN).gds $(DESIGN)_slow.spef $(DESIGN)_typical.spef $(DESIGN)_fast.spef
 CELL_LEFS   := $(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 
 MODEL_CHECKS  := $(CHECKS)/models
-MODEL_FIGURES := $(foreach corner,slow typical fast,$(MODEL_CHECKS)/$(corner)_flat.txt $(MODEL_CHECKS)/$(corner)_model.txt)
+SHIFT_CHECKS  := $(MODEL_CHECKS)/shift
+MODEL_FIGURES := $(foreach dir,$(MODEL_CHECKS) $(SHIFT_CHECKS),\
+                   $(foreach corner,slow typical fast,$(dir)/$(corner)_flat.txt $(dir)/$(corner)_model.txt))
 
 views: $(VIEWS)/SHA256SUMS
 
@@ -507,22 +510,40 @@ $(VIEWS)/$(DESIGN).scan: $(FLOW)/9_final.v scripts/scan_trace.tcl | $(VIEW_RUN)
 # to 4 ps better than flat timing on some ports.
 MODEL_MARGIN := 0.005
 
+# The shift mode has models of its own, since its periods, budgets and case
+# analysis differ. In shift the scan enable reaches its buffer tree over
+# 0.15 pF of wire, which the model shows as a lumped pin capacitance, and
+# its hold checks came out up to 41 ps better than flat timing. The shift
+# models' hold and removal checks therefore take a 50 ps margin.
+SHIFT_HOLD_MARGIN := 0.050
+
+# $(1) is the mode, $(2) the stem of the run files and $(3) the options
+# after the mode.
+define timing_view
+$(if $(value layout_view),,$(error no layout command is defined))
+FINAL_DB=$(FINAL_DB) VIEW_CORNER=$* VIEW_MODE=$(1) SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_LIB=$(VIEW_RUN)/$(2).lib \
+  VIEW_NOTES=$(VIEW_RUN)/$(2).notes $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$(2).log)
+$(PYTHON) scripts/liberty_view.py $(if $(filter slow,$*),"slow aged",$*) $(MODEL_MARGIN) $(VIEW_RUN)/$(2).notes \
+  $(VIEW_RUN)/$(2).lib $@ $(1) $(3)
+endef
+
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
                           scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
-	$(if $(value layout_view),,$(error no layout command is defined))
-	FINAL_DB=$(FINAL_DB) VIEW_CORNER=$* SPEF=$(VIEWS)/$(DESIGN)_$*.spef VIEW_LIB=$(VIEW_RUN)/$*.lib \
-	  VIEW_NOTES=$(VIEW_RUN)/$*.notes $(call layout_view,scripts/view_timing.tcl,$(VIEW_RUN)/$*.log)
-	$(PYTHON) scripts/liberty_view.py $(if $(filter slow,$*),"slow aged",$*) $(MODEL_MARGIN) $(VIEW_RUN)/$*.notes \
-	  $(VIEW_RUN)/$*.lib $@
+	$(call timing_view,func,$*)
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
+                                scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
+	$(call timing_view,shift,shift_$*,$(SHIFT_HOLD_MARGIN))
 
 # A model that took another corner's figures shows here: every
 # clock-to-output arc must fall from slow to typical to fast. Every model
 # must also be no better than flat timing (check-models).
-$(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) scripts/check_models.py \
-                       $(MODEL_FIGURES)
-	$(PYTHON) scripts/check_models.py $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) \
-	  > $(VIEW_RUN)/models.log 2>&1; cat $(VIEW_RUN)/models.log
-	grep -q "^MODEL CHECK PASS" $(VIEW_RUN)/models.log
+MODEL_ORDER = $(PYTHON) scripts/check_models.py $(addprefix $(VIEWS)/,$(1)) > $(VIEW_RUN)/$(2).log 2>&1; \
+  cat $(VIEW_RUN)/$(2).log; grep -q "^MODEL CHECK PASS" $(VIEW_RUN)/$(2).log
+
+$(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/,$(FUNC_LIBS) $(SHIFT_LIBS)) scripts/check_models.py $(MODEL_FIGURES)
+	$(call MODEL_ORDER,$(FUNC_LIBS),models)
+	$(call MODEL_ORDER,$(SHIFT_LIBS),shift_models)
 	$(MODEL_COMPARE)
 	touch $@
 
@@ -530,7 +551,7 @@ $(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast
 # Timing models against flat timing
 # ----------------------------------------------------------------------------
 
-# A harness holds each model under the functional constraints and is timed
+# A harness holds each model under the constraints of its mode and is timed
 # against the routed block with the same parasitics, port by port at the
 # port budgets and at a strong and a weak driver with light and heavy
 # loads, along with the minimum period, the clock tree paths and each
@@ -538,25 +559,45 @@ $(VIEW_RUN)/models.ok: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast
 # better than flat timing by more than 5 ps fails.
 MODEL_SESSION  = $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/model_check.tcl
 
+# $(1) is the mode and $(2) the folder of its figures.
+define flat_figures
+mkdir -p $(2)
+CHECK_SIDE=flat CHECK_MODE=$(1) CHECK_CORNER=$* FIGURES=$@.part ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
+  $(MODEL_SESSION) > $(2)/$*_flat.log 2>&1; grep "^FIGURES" $(2)/$*_flat.log
+grep -q "^FIGURES PASS" $(2)/$*_flat.log
+mv $@.part $@
+endef
+
+# $(1) is the mode, $(2) the folder of its figures and $(3) its model.
+define model_figures
+CHECK_SIDE=model CHECK_MODE=$(1) CHECK_CORNER=$* FIGURES=$@.part FRAME=$< MODEL_LIB=$(3) \
+  BLOCK_LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
+  $(MODEL_SESSION) > $(2)/$*_model.log 2>&1; grep "^FIGURES" $(2)/$*_model.log
+grep -q "^FIGURES PASS" $(2)/$*_model.log
+mv $@.part $@
+endef
+
 $(MODEL_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(CONSTRAINTS)
-	mkdir -p $(MODEL_CHECKS)
-	CHECK_SIDE=flat CHECK_CORNER=$* FIGURES=$@.part ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_$*.spef \
-	  $(MODEL_SESSION) > $(MODEL_CHECKS)/$*_flat.log 2>&1; grep "^FIGURES" $(MODEL_CHECKS)/$*_flat.log
-	grep -q "^FIGURES PASS" $(MODEL_CHECKS)/$*_flat.log
-	mv $@.part $@
+	$(call flat_figures,func,$(MODEL_CHECKS))
+
+$(SHIFT_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(CONSTRAINTS)
+	$(call flat_figures,shift,$(SHIFT_CHECKS))
 
 $(MODEL_CHECKS)/%_model.txt: $(MODEL_CHECKS)/%_flat.txt $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN).lef \
                              $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(CONSTRAINTS)
-	CHECK_SIDE=model CHECK_CORNER=$* FIGURES=$@.part FRAME=$< MODEL_LIB=$(VIEWS)/$(DESIGN)_$*.lib \
-	  BLOCK_LEF=$(VIEWS)/$(DESIGN).lef NETLIST=$(VIEWS)/$(DESIGN).v \
-	  $(MODEL_SESSION) > $(MODEL_CHECKS)/$*_model.log 2>&1; grep "^FIGURES" $(MODEL_CHECKS)/$*_model.log
-	grep -q "^FIGURES PASS" $(MODEL_CHECKS)/$*_model.log
-	mv $@.part $@
+	$(call model_figures,func,$(MODEL_CHECKS),$(VIEWS)/$(DESIGN)_$*.lib)
 
-MODEL_COMPARE = $(PYTHON) scripts/check_models.py compare $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) \
-  $(MODEL_CHECKS) > $(MODEL_CHECKS)/compare.log 2>&1; status=$$?; cat $(MODEL_CHECKS)/compare.log; exit $$status
+$(SHIFT_CHECKS)/%_model.txt: $(SHIFT_CHECKS)/%_flat.txt $(VIEWS)/$(DESIGN)_shift_%.lib $(VIEWS)/$(DESIGN).lef \
+                             $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(CONSTRAINTS)
+	$(call model_figures,shift,$(SHIFT_CHECKS),$(VIEWS)/$(DESIGN)_shift_$*.lib)
 
-check-models: $(addprefix $(VIEWS)/$(DESIGN)_,slow.lib typical.lib fast.lib) $(MODEL_FIGURES) scripts/check_models.py
+MODEL_COMPARE = status=0; \
+  $(PYTHON) scripts/check_models.py compare $(addprefix $(VIEWS)/,$(FUNC_LIBS)) $(MODEL_CHECKS) \
+    > $(MODEL_CHECKS)/compare.log 2>&1 || status=1; cat $(MODEL_CHECKS)/compare.log; \
+  $(PYTHON) scripts/check_models.py compare $(addprefix $(VIEWS)/,$(SHIFT_LIBS)) $(SHIFT_CHECKS) \
+    > $(SHIFT_CHECKS)/compare.log 2>&1 || status=1; cat $(SHIFT_CHECKS)/compare.log; exit $$status
+
+check-models: $(addprefix $(VIEWS)/,$(FUNC_LIBS) $(SHIFT_LIBS)) $(MODEL_FIGURES) scripts/check_models.py
 	$(MODEL_COMPARE)
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,8 @@
 # model_check.tcl : port figures of the flat block or its model
 # ============================================================================
 
-# CHECK_SIDE=flat|model CHECK_CORNER=slow|typical|fast FIGURES=FILE openroad -exit -no_init scripts/model_check.tcl
+# CHECK_SIDE=flat|model CHECK_MODE=func|shift CHECK_CORNER=slow|typical|fast FIGURES=FILE
+#   openroad -exit -no_init scripts/model_check.tcl
 # flat reads ROUTED_DEF and SPEF; model reads MODEL_LIB, BLOCK_LEF, NETLIST
 # and the flat side's FIGURES as FRAME. Ends with FIGURES PASS or FIGURES FAIL.
 
@@ -15,7 +16,7 @@ set side_inputs {
   flat  {ROUTED_DEF SPEF}
   model {MODEL_LIB BLOCK_LEF NETLIST FRAME}
 }
-foreach name {CHECK_SIDE CHECK_CORNER FIGURES} {
+foreach name {CHECK_SIDE CHECK_MODE CHECK_CORNER FIGURES} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -31,6 +32,11 @@ foreach name [dict get $side_inputs $side] {
   if {![file exists $::env($name)]} {
     fail "$::env($name) does not exist"
   }
+}
+
+set mode $::env(CHECK_MODE)
+if {$mode ni {func shift}} {
+  fail "CHECK_MODE is '$mode', not func or shift"
 }
 
 set corner $::env(CHECK_CORNER)
@@ -158,7 +164,7 @@ if {$side eq "model"} {
 }
 
 # ----------------------------------------------------------------------------
-# Port budgets of the functional mode
+# Port budgets of the mode
 # ----------------------------------------------------------------------------
 
 # Port delays are counted here from the clock edge at the source shifted by
@@ -166,7 +172,7 @@ if {$side eq "model"} {
 # outputs), which the model side takes from the flat side's figures. Both
 # sides then get exactly the same port timing, where a reference register
 # would exist in the flat block alone.
-set ::SIGNOFF_MODE     func
+set ::SIGNOFF_MODE     $mode
 set ::SIGNOFF_CORNER   $cell_corner
 set ::SIGNOFF_ROLE     $corner
 set ::clock_tree_built 1

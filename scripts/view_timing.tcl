@@ -7,7 +7,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {FINAL_DB VIEW_CORNER SPEF VIEW_LIB VIEW_NOTES} {
+foreach name {FINAL_DB VIEW_CORNER VIEW_MODE SPEF VIEW_LIB VIEW_NOTES} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
@@ -19,8 +19,17 @@ foreach name {FINAL_DB SPEF} {
 }
 
 # ----------------------------------------------------------------------------
-# Corner
+# Mode and corner
 # ----------------------------------------------------------------------------
+
+# The functional model keeps the library name of the first releases, and
+# the shift model's name tells the two apart in the chip's session.
+set mode $::env(VIEW_MODE)
+switch -exact -- $mode {
+  func    { set library_prefix ubr_engine }
+  shift   { set library_prefix ubr_engine_shift }
+  default { fail "VIEW_MODE is '$mode', not func or shift" }
+}
 
 # The SRAMs have no fast view at -40 C, so the fast corner takes their
 # -55 C view, as sign-off does.
@@ -60,13 +69,13 @@ read_db $::env(FINAL_DB)
 read_spef $::env(SPEF)
 
 # ----------------------------------------------------------------------------
-# Functional constraints without port drivers, clocks propagated
+# Constraints of the mode without port drivers, clocks propagated
 # ----------------------------------------------------------------------------
 
 # A driving cell on the clock port would be counted into every arc of the
 # model, so the constraints are read with PORT_DRIVERS=0.
 set ::env(PORT_DRIVERS) 0
-set ::SIGNOFF_MODE     func
+set ::SIGNOFF_MODE     $mode
 set ::SIGNOFF_CORNER   $cell_corner
 set ::SIGNOFF_ROLE     $role
 set ::clock_tree_built 1
@@ -102,9 +111,12 @@ foreach note $notes {
     set kind [lsearch -inline -regexp $words {^-(cell|net)_delay$}]
     puts $file "derate [string range $side 1 end] [string range $kind 1 end] [lindex $words end]"
   } elseif {"-ignore_clock_latency" in $words} {
-    set from [lsearch -exact $words -from]
-    if {$from >= 0} {
-      foreach object [lindex $words $from+1] {
+    foreach option {-from -through} {
+      set position [lsearch -exact $words $option]
+      if {$position < 0} {
+        continue
+      }
+      foreach object [lindex $words $position+1] {
         if {[sta::object_type $object] eq "Port"} {
           puts $file "latency_free [get_name $object]"
         }
@@ -118,6 +130,6 @@ close $file
 # Model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name ubr_engine_$corner -cell_name ubr_engine $::env(VIEW_LIB)
+write_timing_model -library_name ${library_prefix}_$corner -cell_name ubr_engine $::env(VIEW_LIB)
 report_clock_latency
-puts "VIEW PASS: $corner model $::env(VIEW_LIB)"
+puts "VIEW PASS: $mode $corner model $::env(VIEW_LIB)"
