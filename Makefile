@@ -842,10 +842,17 @@ eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr
 # Release of the crossing reset in test mode capture, on the patched copy.
 # At 7.52 ns and at five slower core periods, six core phases each, a
 # short and a long pulse of the core reset, the ring reset and both resets
-# are applied. Each is followed by a CTRL write whose address word lands two
-# or one ring edges before the edge at which the ring node must resume, on
-# that edge or one after it. The earlier writes must be refused and the
-# later ones accepted and run within the crossing window.
+# are applied. Each is followed by a probe whose address word lands two or
+# one ring edges before the edge at which the ring node must resume, on
+# that edge or one after it. On an idle engine a CTRL enable must be
+# refused before that edge, and accepted and run within the crossing
+# window from it. Three more sets of trials queue a CTRL write in the
+# crossing as the reset falls, which must never run. While slot 0 streams,
+# its results must stop at a core reset and run on through any other, and
+# a CTRL disable or a TUNE_REQ probe must be refused before the edge and
+# follow the acceptance table after it. On an idle engine a STATUS read
+# must be accepted at every offset. STATUS and ERROR must then show the
+# state that the reset and the probe leave.
 # CROSSING_RESET_RTL takes other design files, package first, such as the
 # frozen RTL, and CROSSING_RESET_ARGS the bench's plusargs.
 CROSSING_RESET_RTL  ?= $(ECO_RTL)

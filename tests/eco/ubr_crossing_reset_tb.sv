@@ -14,6 +14,7 @@ module ubr_crossing_reset_tb;
 
   localparam int  CHAINS      = ubr_pkg::SCAN_CHAINS;
   localparam int  LATENCY     = ubr_pkg::LATENCY;
+  localparam int  ROUND       = ubr_pkg::ROUND;
   localparam real RING_PERIOD = 40.0;
   localparam real RING_FIRST  = 20.0;
 
@@ -23,10 +24,11 @@ module ubr_crossing_reset_tb;
   localparam real MARGIN = 0.5;
 
   // Sweep
-  localparam int PHASES  = 6;
-  localparam int KINDS   = 4;
-  localparam int LENGTHS = 2;
-  localparam int OFFSETS = 4;
+  localparam int PHASES    = 6;
+  localparam int SCENARIOS = 4;
+  localparam int KINDS     = 4;
+  localparam int LENGTHS   = 2;
+  localparam int OFFSETS   = 4;
   localparam int FIRST_OFFSET = -2;
 
   // The 7.52 ns period is the reference for the F + 3 rule. The others are
@@ -39,15 +41,23 @@ module ubr_crossing_reset_tb;
   localparam logic [11:0] ADDR_STATUS    = 12'h001;
   localparam logic [11:0] ADDR_ERROR     = 12'h002;
   localparam logic [11:0] ADDR_ERR_CLEAR = 12'h003;
+  localparam logic [11:0] ADDR_TUNE_REQ  = 12'h005;
+  localparam logic [11:0] ADDR_NCO       = 12'h100;
+
+  // Slot 1, profile 5. Slot 1 carries no samples, so the fade stays
+  // requested until the disable that ends the trial.
+  localparam logic [31:0] TUNE_SLOT1 = 32'h0000_0501;
 
   // STATUS and ERROR bits
-  localparam int STATUS_READY   = 0;
-  localparam int STATUS_ENABLED = 1;
-  localparam int STATUS_DRAINED = 2;
-  localparam int STATUS_FADE    = 3;
-  localparam int STATUS_BUSY    = 6;
-  localparam int STATUS_TEST    = 7;
-  localparam int ERROR_REFUSED  = 0;
+  localparam int STATUS_READY     = 0;
+  localparam int STATUS_ENABLED   = 1;
+  localparam int STATUS_DRAINED   = 2;
+  localparam int STATUS_FADE      = 3;
+  localparam int STATUS_FADE_SLOT = 4;
+  localparam int STATUS_BUSY      = 6;
+  localparam int STATUS_TEST      = 7;
+  localparam int ERROR_REFUSED    = 0;
+  localparam int ERROR_RATE0      = 8;
 
   localparam int FRAME_WAIT   = 8;
   localparam int STATUS_POLLS = 30;
@@ -58,6 +68,20 @@ module ubr_crossing_reset_tb;
     KIND_BOTH_RING_LAST,
     KIND_BOTH_CORE_LAST
   } kind_e;
+
+  // Engine state at the reset and the probe sent around the resume edge
+  typedef enum int {
+    SCENARIO_IDLE_ENABLE,
+    SCENARIO_STREAM_DISABLE,
+    SCENARIO_STREAM_TUNE,
+    SCENARIO_IDLE_READ
+  } scenario_e;
+
+  typedef enum int {
+    VERDICT_REFUSED,
+    VERDICT_ACCEPTED,
+    VERDICT_EITHER
+  } verdict_e;
 
   // ==========================================================================
   // Engine
@@ -530,6 +554,14 @@ module ubr_crossing_reset_tb;
   int resume_fast  = 0;
   int resume_late  = 0;
 
+  // Trials with a queued write whose core reset covered a core edge or
+  // whose core ran on, and tuning probes from the resume edge on a running
+  // core by their outcome
+  int core_reset_trials   = 0;
+  int core_running_trials = 0;
+  int tune_accepted       = 0;
+  int tune_refused        = 0;
+
   // Least distance of a measured enable from each end of its window, in ns
   real least_after_open   = 1.0e9;
   real least_before_close = 1.0e9;
@@ -550,6 +582,24 @@ module ubr_crossing_reset_tb;
       KIND_RING:           return "ring";
       KIND_BOTH_RING_LAST: return "both, ring last";
       default:             return "both, core last";
+    endcase
+  endfunction
+
+  function automatic string scenario_name(scenario_e scenario);
+    case (scenario)
+      SCENARIO_IDLE_ENABLE:    return "idle, enable";
+      SCENARIO_STREAM_DISABLE: return "stream, disable";
+      SCENARIO_STREAM_TUNE:    return "stream, tune";
+      default:                 return "idle, read";
+    endcase
+  endfunction
+
+  function automatic string probe_name(scenario_e scenario);
+    case (scenario)
+      SCENARIO_IDLE_ENABLE:    return "CTRL enable";
+      SCENARIO_STREAM_DISABLE: return "CTRL disable";
+      SCENARIO_STREAM_TUNE:    return "TUNE_REQ";
+      default:                 return "STATUS read";
     endcase
   endfunction
 
@@ -600,39 +650,12 @@ module ubr_crossing_reset_tb;
     write_register(trial, ADDR_ERR_CLEAR, 32'h0000_0303);
   endtask
 
-  task automatic run_trial(int trial, real period, real phase, int lead, bit prefer_late, kind_e kind,
-                           bit long_pulse, int offset);
-    bit          idle;
-    bit          expect_accept;
-    plan_t       plan;
-    longint      address_edge;
-    int          first;
-    frame_t      probe;
-    frame_t      reply;
-    real         last_word_time;
-    real         window_first;
-    real         window_last;
-    longint      latest_cycle;
-    longint      execute_cycle;
-    real         execute_time;
-    logic [15:0] status;
-    logic [15:0] error_word;
-    int          polls;
-    string       outcome;
-    string       core_side;
-
-    trial_error = 0;
-    outcome     = "none";
-    core_side   = "";
-    check_idle(trial, idle);
-    if (!idle)
-      recover(trial);
-
-    // Clock and reset plan
-    schedule_core(period, phase);
-    if (!make_plan(kind, long_pulse, prefer_late, ring_after(core_base, 1) + 1 + lead, plan)) begin
+  // Reset plan, counted by the rules that set F and the resume edge
+  function automatic bit plan_trial(int trial, kind_e kind, bit long_pulse, bit prefer_late, longint first_edge,
+                                    output plan_t plan);
+    if (!make_plan(kind, long_pulse, prefer_late, first_edge, plan)) begin
       mismatch(trial, "bench: no reset timing meets the margins");
-      return;
+      return 0;
     end
     if (plan.long_pulse)
       by_release++;
@@ -642,6 +665,133 @@ module ubr_crossing_reset_tb;
       resume_fast++;
     else
       resume_late++;
+    return 1;
+  endfunction
+
+  // First core edge inside the core reset pulse, or -1 where the pulse
+  // covers none and so resets no core register
+  function automatic longint core_reset_edge(plan_t plan);
+    longint edge_index;
+    if (plan.core_fall < 0.0)
+      return -1;
+    edge_index = core_after(plan.core_fall, 1);
+    return core_time(edge_index) < plan.core_rise ? edge_index : -1;
+  endfunction
+
+  // Execution window of a write whose address word is registered at
+  // address_edge: one to three ring cycles and six core cycles after the
+  // edge of its last word
+  function automatic real window_first(longint address_edge);
+    return ring_time(address_edge + 2) + RING_PERIOD;
+  endfunction
+
+  function automatic real window_last(longint address_edge);
+    return ring_time(address_edge + 2) + 3.0 * RING_PERIOD + 6.0 * core_period;
+  endfunction
+
+  task automatic wait_core_edge(longint last_edge);
+    while (core_edge <= last_edge)
+      @(negedge core_clk);
+  endtask
+
+  function automatic string outcome_name(frame_t reply);
+    return accepted(reply) ? "accepted" : refused(reply) ? "refused" : "no flag";
+  endfunction
+
+  function automatic void check_verdict(int trial, string probe_name, int offset, longint address_edge,
+                                        frame_t reply, verdict_e verdict);
+    if (verdict == VERDICT_ACCEPTED && !accepted(reply))
+      mismatch(trial, $sformatf("%s at resume %s (ring edge %0d) %s, expected accepted", probe_name,
+                                signed_text(offset), address_edge, outcome_name(reply)));
+    if (verdict == VERDICT_REFUSED && !refused(reply))
+      mismatch(trial, $sformatf("%s at resume %s (ring edge %0d) %s, expected refused", probe_name,
+                                signed_text(offset), address_edge, outcome_name(reply)));
+  endfunction
+
+  // Sends the probe with its address word at address_edge and waits for
+  // count replies from index first on, the probe's own being the last
+  task automatic probe_at(int trial, longint address_edge, frame_t probe, int first, int count,
+                          output bit complete);
+    send_at(trial, address_edge, probe);
+    wait_replies(first, count);
+    complete = returned.size() == first + count;
+    if (!complete)
+      mismatch(trial, $sformatf("ring: %0d of %0d frames returned with the probe", returned.size() - first, count));
+    else
+      check_reply(trial, probe, returned[first + count - 1]);
+  endtask
+
+  // Disabled, drained and ERROR clear for the next trial
+  task automatic back_to_idle(int trial, logic [15:0] status);
+    int polls;
+    if (status[STATUS_ENABLED] !== 1'b0) begin
+      write_register(trial, ADDR_CTRL, 32'h0000_0000);
+      poll_status(trial, 1'b0, status, polls);
+    end
+    write_register(trial, ADDR_ERR_CLEAR, 32'h0000_0303);
+  endtask
+
+  task automatic begin_trial(int trial);
+    bit idle;
+    trial_error = 0;
+    check_idle(trial, idle);
+    if (!idle)
+      recover(trial);
+  endtask
+
+  // STATUS once the view is free and the core in its expected state, and
+  // ERROR after it
+  task automatic settle(int trial, bit expect_enabled, bit expect_fade, output logic [15:0] status,
+                        output logic [15:0] error_word);
+    int polls;
+    poll_status(trial, expect_enabled, status, polls);
+    read_register(trial, ADDR_ERROR, error_word);
+    if (status[STATUS_READY] !== 1'b1 || status[STATUS_BUSY] !== 1'b0 || status[STATUS_ENABLED] !== expect_enabled
+        || status[STATUS_FADE] !== expect_fade || (expect_fade && status[STATUS_FADE_SLOT] !== 1'b1))
+      mismatch(trial, $sformatf("STATUS 0x%04h after %0d reads, expected ready, free, %s and %s", status, polls,
+                                expect_enabled ? "enabled" : "disabled", expect_fade ? "a fade of slot 1" : "no fade"));
+  endtask
+
+  function automatic void report_trial(int trial, scenario_e scenario, kind_e kind, plan_t plan, int offset,
+                                       string outcome, string core_side);
+    $display("trial %4d  core %6.2f ns  phase %6.3f  %s  %s  %s  F %6d by %s  resume F + %0d  probe at resume %s  %s%s%s",
+             trial, core_period, schedule_phase, padded(scenario_name(scenario), 15), padded(kind_name(kind), 15),
+             padded(plan.long_pulse ? "long" : "short", 5), plan.flag_edge,
+             padded(plan.long_pulse ? "release" : "handshake", 9), plan.resume_edge - plan.flag_edge,
+             signed_text(offset), padded(outcome, 8), core_side, trial_error != 0 ? "  failed" : "");
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Idle engine, CTRL enable probe
+  // --------------------------------------------------------------------------
+
+  task automatic run_trial(int trial, real period, real phase, int lead, bit prefer_late, kind_e kind,
+                           bit long_pulse, int offset);
+    bit          complete;
+    bit          expect_accept;
+    plan_t       plan;
+    longint      address_edge;
+    int          first;
+    frame_t      probe;
+    frame_t      reply;
+    real         window_open;
+    real         window_close;
+    longint      latest_cycle;
+    longint      execute_cycle;
+    real         execute_time;
+    logic [15:0] status;
+    logic [15:0] error_word;
+    string       outcome;
+    string       core_side;
+
+    begin_trial(trial);
+    outcome   = "none";
+    core_side = "";
+
+    // Clock and reset plan
+    schedule_core(period, phase);
+    if (!plan_trial(trial, kind, long_pulse, prefer_late, ring_after(core_base, 1) + 1 + lead, plan))
+      return;
     address_edge  = plan.resume_edge + offset;
     expect_accept = offset >= 0;
 
@@ -651,31 +801,20 @@ module ubr_crossing_reset_tb;
     results.delete();
     first = returned.size();
     probe = write_frame(ADDR_CTRL, 32'h0000_0001);
-    send_at(trial, address_edge, probe);
-    wait_replies(first, 1);
-    if (returned.size() != first + 1) begin
-      mismatch(trial, "ring: the probe did not return");
-    end else begin
-      reply = returned[first];
-      check_reply(trial, probe, reply);
-      outcome = accepted(reply) ? "accepted" : refused(reply) ? "refused" : "no flag";
-      if (expect_accept && !accepted(reply))
-        mismatch(trial, $sformatf("frame at resume %s (ring edge %0d) %s, expected accepted", signed_text(offset),
-                                  address_edge, outcome));
-      if (!expect_accept && !refused(reply))
-        mismatch(trial, $sformatf("frame at resume %s (ring edge %0d) %s, expected refused as in reset",
-                                  signed_text(offset), address_edge, outcome));
+    probe_at(trial, address_edge, probe, first, 1, complete);
+    if (complete) begin
+      reply   = returned[first];
+      outcome = outcome_name(reply);
+      check_verdict(trial, probe_name(SCENARIO_IDLE_ENABLE), offset, address_edge, reply,
+                    expect_accept ? VERDICT_ACCEPTED : VERDICT_REFUSED);
     end
 
-    // Core side. The enable runs in a core cycle e that starts one to three
-    // ring cycles and six core cycles after the edge of the last word, and
+    // Core side. The enable runs in a core cycle e inside its window, and
     // the first sample accepted is the one of cycle e + 6.
-    last_word_time = ring_time(address_edge + 2);
-    window_first   = last_word_time + RING_PERIOD;
-    window_last    = last_word_time + 3.0 * RING_PERIOD + 6.0 * period;
-    latest_cycle   = core_after(window_last, 0) + 6 + LATENCY;
-    while (core_edge <= latest_cycle)
-      @(negedge core_clk);
+    window_open  = window_first(address_edge);
+    window_close = window_last(address_edge);
+    latest_cycle = core_after(window_close, 0) + 6 + LATENCY;
+    wait_core_edge(latest_cycle);
     if (expect_accept) begin
       if (results.size() == 0) begin
         mismatch(trial, "no result after the accepted enable");
@@ -683,14 +822,14 @@ module ubr_crossing_reset_tb;
         execute_cycle = results[0] - 6 - LATENCY;
         execute_time  = core_time(execute_cycle);
         core_side     = $sformatf("  enable at core edge F %s, %0.2f ns into its window",
-                                  signed_text(execute_cycle - plan.core_end_edge + 3), execute_time - window_first);
-        if (execute_time < window_first - 0.01 || execute_time > window_last + 0.01)
+                                  signed_text(execute_cycle - plan.core_end_edge + 3), execute_time - window_open);
+        if (execute_time < window_open - 0.01 || execute_time > window_close + 0.01)
           mismatch(trial, $sformatf("enable ran in the cycle from %0.2f ns, outside %0.2f to %0.2f ns", execute_time,
-                                    window_first, window_last));
-        if (execute_time - window_first < least_after_open)
-          least_after_open = execute_time - window_first;
-        if (window_last - execute_time < least_before_close)
-          least_before_close = window_last - execute_time;
+                                    window_open, window_close));
+        if (execute_time - window_open < least_after_open)
+          least_after_open = execute_time - window_open;
+        if (window_close - execute_time < least_before_close)
+          least_before_close = window_close - execute_time;
         if (execute_cycle < plan.core_end_edge)
           mismatch(trial, $sformatf("enable ran at core edge %0d, before the crossing reset ends at %0d",
                                     execute_cycle, plan.core_end_edge));
@@ -701,25 +840,259 @@ module ubr_crossing_reset_tb;
     end
 
     // Registers
-    poll_status(trial, expect_accept, status, polls);
-    read_register(trial, ADDR_ERROR, error_word);
-    if (status[STATUS_READY] !== 1'b1 || status[STATUS_BUSY] !== 1'b0 || status[STATUS_ENABLED] !== expect_accept)
-      mismatch(trial, $sformatf("STATUS 0x%04h after %0d reads, expected ready, free and %s", status, polls,
-                                expect_accept ? "enabled" : "disabled"));
+    settle(trial, expect_accept, 1'b0, status, error_word);
     if (error_word[ERROR_REFUSED] !== !expect_accept)
       mismatch(trial, $sformatf("ERROR 0x%04h, refused bit expected %0d", error_word, !expect_accept));
 
-    $display("trial %3d  core %6.2f ns  phase %6.3f  %s  %s  F %5d by %s  resume F + %0d  probe at resume %s  %s%s%s",
-             trial, period, phase, padded(kind_name(kind), 15), padded(long_pulse ? "long" : "short", 5),
-             plan.flag_edge, padded(long_pulse ? "release" : "handshake", 9), plan.resume_edge - plan.flag_edge,
-             signed_text(offset), padded(outcome, 8), core_side, trial_error != 0 ? "  failed" : "");
+    report_trial(trial, SCENARIO_IDLE_ENABLE, kind, plan, offset, outcome, core_side);
+    back_to_idle(trial, status);
+  endtask
 
-    // Back to idle
-    if (status[STATUS_ENABLED] !== 1'b0) begin
-      write_register(trial, ADDR_CTRL, 32'h0000_0000);
-      poll_status(trial, 1'b0, status, polls);
+  // --------------------------------------------------------------------------
+  // Streaming or idle engine with a write queued at the reset
+  // --------------------------------------------------------------------------
+
+  // Enables the engine and waits for two results of slot 0, which then
+  // come every ROUND cycles; returns the core edge of the first
+  task automatic start_stream(int trial, output longint first_result, output bit started);
+    longint deadline;
+    results.delete();
+    write_register(trial, ADDR_CTRL, 32'h0000_0001);
+    deadline = core_after($realtime + 3.0 * RING_PERIOD, 12 + LATENCY + ROUND);
+    while (results.size() < 2 && core_edge <= deadline)
+      @(negedge core_clk);
+    started      = results.size() >= 2 && results[1] == results[0] + ROUND;
+    first_result = results.size() > 0 ? results[0] : -1;
+    if (!started)
+      mismatch(trial, $sformatf("the stream did not start: %0d results by core edge %0d", results.size(), deadline));
+  endtask
+
+  // The results between core edges from_edge and to_edge must be the stream's,
+  // every ROUND cycles from first_result, up to a stop: every one before
+  // stop_low present and none from stop_high on. Returns the last one.
+  function automatic longint check_stream(int trial, longint first_result, longint from_edge, longint to_edge,
+                                          longint stop_low, longint stop_high);
+    longint expected;
+    longint last_seen;
+    expected  = first_result + ROUND * ((from_edge - first_result + ROUND - 1) / ROUND);
+    last_seen = -1;
+    foreach (results[n]) begin
+      if (results[n] < from_edge || results[n] > to_edge)
+        continue;
+      if (results[n] != expected) begin
+        mismatch(trial, $sformatf("result at core edge %0d, the stream's next is due at %0d", results[n], expected));
+        return results[n];
+      end
+      last_seen = expected;
+      expected += ROUND;
     end
-    write_register(trial, ADDR_ERR_CLEAR, 32'h0000_0303);
+    if (expected < stop_low && expected <= to_edge)
+      mismatch(trial, $sformatf("no result at core edge %0d, the stream must run to core edge %0d", expected,
+                                stop_low));
+    if (last_seen >= stop_high)
+      mismatch(trial, $sformatf("result at core edge %0d, the stream must stop before core edge %0d", last_seen,
+                                stop_high));
+    return last_seen;
+  endfunction
+
+  // Every status copy shows the idle engine disabled and out of a fade,
+  // however old it is, and from the resume edge on STATUS shows the
+  // crossing released. Before that edge the value may be taken as the data
+  // words pass, which the specification leaves open, so ready is free there.
+  function automatic void check_idle_read(int trial, int offset, logic [15:0] status);
+    if (status[STATUS_ENABLED] !== 1'b0 || status[STATUS_FADE] !== 1'b0)
+      mismatch(trial, $sformatf("STATUS 0x%04h read at resume %s shows the idle engine enabled or fading", status,
+                                signed_text(offset)));
+    if (offset >= 0 && status[STATUS_READY] !== 1'b1)
+      mismatch(trial, $sformatf("STATUS 0x%04h read at resume %s, expected ready", status, signed_text(offset)));
+  endfunction
+
+  // Once the view is free it follows the status copy: the class that the
+  // engine's state admits is accepted, and a tuning request in a fade is
+  // refused. An accepted request shows as a fade of slot 1.
+  task automatic follow_up(int trial, logic [15:0] status);
+    frame_t      frames [$];
+    frame_t      replies [$];
+    bit          tune;
+    bit          expect_accept;
+    int          polls;
+
+    tune          = status[STATUS_ENABLED] === 1'b1;
+    expect_accept = !tune || status[STATUS_FADE] === 1'b0;
+    frames.push_back(tune ? write_frame(ADDR_TUNE_REQ, TUNE_SLOT1) : write_frame(ADDR_NCO, 32'h1234_5678));
+    exchange(trial, frames, replies);
+    if (replies.size() != 1)
+      return;
+    if (accepted(replies[0]) != expect_accept)
+      mismatch(trial, $sformatf("%s with STATUS 0x%04h %s, expected %s", tune ? "TUNE_REQ" : "NCO write", status,
+                                outcome_name(replies[0]), expect_accept ? "accepted" : "refused"));
+    if (tune && accepted(replies[0])) begin
+      poll_status(trial, 1'b1, status, polls);
+      if (status[STATUS_FADE] !== 1'b1 || status[STATUS_FADE_SLOT] !== 1'b1)
+        mismatch(trial, $sformatf("STATUS 0x%04h after %0d reads, expected a fade of slot 1", status, polls));
+    end
+  endtask
+
+  task automatic run_queued_trial(int trial, scenario_e scenario, real period, real phase, int lead,
+                                  bit prefer_late, kind_e kind, bit long_pulse, int offset);
+    bit          streaming;
+    bit          started;
+    bit          complete;
+    bit          core_reset;
+    bit          probe_accepted;
+    bit          expect_enabled;
+    bit          expect_fade;
+    bit          expect_rate;
+    verdict_e    verdict;
+    plan_t       plan;
+    longint      first_result;
+    longint      queued_edge;
+    longint      address_edge;
+    longint      reset_edge;
+    longint      watch_from;
+    longint      watch_until;
+    longint      stop_low;
+    longint      stop_high;
+    longint      last_result;
+    int          first;
+    int          count;
+    frame_t      queued;
+    frame_t      probe;
+    frame_t      reply;
+    logic [15:0] status;
+    logic [15:0] error_word;
+    string       outcome;
+    string       core_side;
+
+    begin_trial(trial);
+    outcome        = "none";
+    probe_accepted = 1'b0;
+    streaming      = scenario != SCENARIO_IDLE_READ;
+
+    // Clock, stream and reset plan
+    schedule_core(period, phase);
+    status = '0;
+    if (streaming) begin
+      start_stream(trial, first_result, started);
+      status[STATUS_ENABLED] = 1'b1;
+      if (!started) begin
+        back_to_idle(trial, status);
+        return;
+      end
+    end
+    if (!plan_trial(trial, kind, long_pulse, prefer_late, ring_edge + 6 + lead, plan)) begin
+      back_to_idle(trial, status);
+      return;
+    end
+    reset_edge = core_reset_edge(plan);
+    core_reset = reset_edge >= 0;
+    if (core_reset)
+      core_reset_trials++;
+    else
+      core_running_trials++;
+
+    // Reset with a write queued. The write's last word is registered at
+    // the last ring edge before the first reset falls, a ring cycle before
+    // it may run, so it must be dropped. A disable would stop the stream
+    // and an enable would start the idle engine.
+    queued_edge = ring_after(plan.set_time, 0);
+    queued      = write_frame(ADDR_CTRL, streaming ? 32'h0000_0000 : 32'h0000_0001);
+    watch_from  = core_edge + 1;
+    first       = returned.size();
+    fork
+      send_at(trial, queued_edge - 2, queued);
+      apply_resets(plan);
+    join
+
+    // Probe. A ring reset cuts the queued write's reply on its way out,
+    // and after a core reset alone it returns accepted.
+    address_edge = plan.resume_edge + offset;
+    case (scenario)
+      SCENARIO_STREAM_DISABLE: probe = write_frame(ADDR_CTRL, 32'h0000_0000);
+      SCENARIO_STREAM_TUNE:    probe = write_frame(ADDR_TUNE_REQ, TUNE_SLOT1);
+      default:                 probe = read_frame(ADDR_STATUS);
+    endcase
+    count = kind == KIND_CORE ? 2 : 1;
+    probe_at(trial, address_edge, probe, first, count, complete);
+
+    // Reads are accepted in every state. A CTRL write is a control write,
+    // which the busy view accepts too. A tuning request needs the view
+    // enabled, but from the resume edge the view is busy until the first
+    // status copy with equal counts, whose edge is not given, so on a
+    // running core either outcome is allowed. After a core reset the
+    // engine is disabled and refuses it.
+    if (scenario == SCENARIO_IDLE_READ)
+      verdict = VERDICT_ACCEPTED;
+    else if (offset < 0)
+      verdict = VERDICT_REFUSED;
+    else if (scenario == SCENARIO_STREAM_DISABLE)
+      verdict = VERDICT_ACCEPTED;
+    else
+      verdict = core_reset ? VERDICT_REFUSED : VERDICT_EITHER;
+    if (complete) begin
+      if (count == 2 && !accepted(returned[first]))
+        mismatch(trial, $sformatf("the write queued at the reset %s", outcome_name(returned[first])));
+      reply          = returned[first + count - 1];
+      outcome        = outcome_name(reply);
+      probe_accepted = accepted(reply);
+      check_verdict(trial, probe_name(scenario), offset, address_edge, reply, verdict);
+      if (scenario == SCENARIO_IDLE_READ && probe_accepted)
+        check_idle_read(trial, offset, reply[3]);
+      if (scenario == SCENARIO_STREAM_TUNE && offset >= 0 && !core_reset) begin
+        if (probe_accepted)
+          tune_accepted++;
+        else
+          tune_refused++;
+      end
+    end
+
+    // Results. A core reset suppresses the result due in the cycle that
+    // its first edge opens and every later one, since the engine is then
+    // disabled. Otherwise the stream runs on through the crossing reset,
+    // up to an accepted disable: samples before its window are accepted
+    // and samples after it ignored, and inside it the cycle is free.
+    watch_until = core_after(window_last(address_edge), 0) + 6 + LATENCY + ROUND;
+    wait_core_edge(watch_until);
+    if (!streaming) begin
+      foreach (results[n])
+        if (results[n] >= watch_from && results[n] <= watch_until) begin
+          mismatch(trial, $sformatf("result at core edge %0d from the idle engine", results[n]));
+          break;
+        end
+      core_side = core_reset ? $sformatf("  core reset from core edge F %s", signed_text(reset_edge
+                                         - plan.core_end_edge + 3)) : "  core running";
+    end else begin
+      if (core_reset) begin
+        stop_low  = reset_edge;
+        stop_high = reset_edge;
+      end else if (scenario == SCENARIO_STREAM_DISABLE && probe_accepted) begin
+        stop_low  = core_after(window_first(address_edge) - 0.01, 1) + LATENCY;
+        stop_high = core_after(window_last(address_edge) + 0.01, 0) + LATENCY + 1;
+      end else begin
+        stop_low  = watch_until + 1;
+        stop_high = watch_until + 1;
+      end
+      last_result = check_stream(trial, first_result, watch_from, watch_until, stop_low, stop_high);
+      core_side   = $sformatf("  %s, last result at core edge F %s", core_reset ? "core reset" : "core running",
+                              signed_text(last_result - plan.core_end_edge + 3));
+    end
+
+    // Registers. Rate errors of the stream stay set unless the core was
+    // reset.
+    expect_enabled = streaming && !core_reset && !(scenario == SCENARIO_STREAM_DISABLE && probe_accepted);
+    expect_fade    = scenario == SCENARIO_STREAM_TUNE && probe_accepted;
+    expect_rate    = streaming && !core_reset;
+    settle(trial, expect_enabled, expect_fade, status, error_word);
+    if (complete && error_word[ERROR_REFUSED] !== !probe_accepted)
+      mismatch(trial, $sformatf("ERROR 0x%04h, refused bit expected %0d", error_word, !probe_accepted));
+    if (error_word[ERROR_RATE0] !== expect_rate)
+      mismatch(trial, $sformatf("ERROR 0x%04h, rate error of slot 0 expected %0d", error_word, expect_rate));
+    if (trial_error == 0)
+      follow_up(trial, status);
+
+    report_trial(trial, scenario, kind, plan, offset, outcome, core_side);
+    read_register(trial, ADDR_STATUS, status);
+    back_to_idle(trial, status);
   endtask
 
   // ==========================================================================
@@ -752,7 +1125,8 @@ module ubr_crossing_reset_tb;
     // Watchdog
     timeout_ns = 20000.0;
     foreach (core_periods[p])
-      timeout_ns += real'(PHASES * KINDS * LENGTHS * OFFSETS) * (300.0 * RING_PERIOD + 120.0 * core_periods[p]);
+      timeout_ns += real'(PHASES * SCENARIOS * KINDS * LENGTHS * OFFSETS) * (400.0 * RING_PERIOD
+                                                                           + 300.0 * core_periods[p]);
     fork
       begin
         #(timeout_ns);
@@ -787,24 +1161,34 @@ module ubr_crossing_reset_tb;
         // the one before, so F moves against the core edges at commensurate
         // periods too
         phase = $floor((real'(phase_index) + 0.3) * period / real'(PHASES) * 1000.0 + 0.5) / 1000.0;
-        for (int kind = 0; kind < KINDS; kind++) begin
-          for (int length = 0; length < LENGTHS; length++) begin
-            for (int offset = FIRST_OFFSET; offset < FIRST_OFFSET + OFFSETS; offset++) begin
-              run_trial(trial, period, phase, phase_index, phase_index % 2 == 0, kind_e'(kind), length == 1,
-                        offset);
-              if (trial_error != 0)
-                failed++;
-              trial++;
+        for (int scenario = 0; scenario < SCENARIOS; scenario++) begin
+          for (int kind = 0; kind < KINDS; kind++) begin
+            for (int length = 0; length < LENGTHS; length++) begin
+              for (int offset = FIRST_OFFSET; offset < FIRST_OFFSET + OFFSETS; offset++) begin
+                if (scenario == SCENARIO_IDLE_ENABLE)
+                  run_trial(trial, period, phase, phase_index, phase_index % 2 == 0, kind_e'(kind), length == 1,
+                            offset);
+                else
+                  run_queued_trial(trial, scenario_e'(scenario), period, phase, phase_index, phase_index % 2 == 0,
+                                   kind_e'(kind), length == 1, offset);
+                if (trial_error != 0)
+                  failed++;
+                trial++;
+              end
             end
           end
         end
       end
     end
 
-    // The sweep must reach both sides of both rules
+    // The sweep must reach both sides of both rules, and core resets that
+    // cover a core edge as well as ones that leave the core running
     if (by_release == 0 || by_handshake == 0 || resume_fast == 0 || resume_late == 0)
       mismatch(-1, $sformatf("bench: F by release %0d, by handshake %0d, resume at F + 3 %0d, later %0d",
                              by_release, by_handshake, resume_fast, resume_late));
+    if (core_reset_trials == 0 || core_running_trials == 0)
+      mismatch(-1, $sformatf("bench: core reset in %0d trials, core running in %0d", core_reset_trials,
+                             core_running_trials));
 
     $display("enable windows: the earliest enable %0.2f ns after a window opens, the latest %0.2f ns before one closes",
              least_after_open, least_before_close);
@@ -812,6 +1196,8 @@ module ubr_crossing_reset_tb;
       $display("CROSSING RESET FAIL: %0d of %0d trials, first %s", failed, trial, first_miss);
       $fatal(1, "mismatches");
     end
+    $display("queued writes: core reset in %0d trials and running on in %0d; tuning requests from the resume edge on a running core: %0d accepted, %0d refused while busy",
+             core_reset_trials, core_running_trials, tune_accepted, tune_refused);
     $display("CROSSING RESET PASS: %0d trials, F by release %0d and by handshake %0d, resume at F + 3 in %0d and later in %0d",
              trial, by_release, by_handshake, resume_fast, resume_late);
     $finish;
