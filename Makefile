@@ -593,7 +593,8 @@ $(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,sl
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
         eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
-        eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault eco-capture-fault \
+        eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
+        eco-crossing-reset-stream-fault eco-capture-fault \
         equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
         eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault
 
@@ -855,39 +856,51 @@ eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr
 # state that the reset and the probe leave.
 # CROSSING_RESET_RTL takes other design files, package first, such as the
 # frozen RTL, and CROSSING_RESET_ARGS the bench's plusargs.
-CROSSING_RESET_RTL  ?= $(ECO_RTL)
-CROSSING_RESET_DIR  ?= $(ECO)/crossing_reset
-CROSSING_RESET_ARGS ?=
+CROSSING_RESET_RTL   ?= $(ECO_RTL)
+CROSSING_RESET_DIR   ?= $(ECO)/crossing_reset
+CROSSING_RESET_ARGS  ?=
+CROSSING_RESET_BENCH := tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
 
-eco-crossing-reset-test: $(ECO_RTL) $(CROSSING_RESET_RTL) tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
+eco-crossing-reset-test: $(ECO_RTL) $(CROSSING_RESET_RTL) $(CROSSING_RESET_BENCH)
 	mkdir -p $(CROSSING_RESET_DIR)
 	$(call crossing_reset_simulation,$(CROSSING_RESET_RTL),$(CROSSING_RESET_DIR),$(CROSSING_RESET_ARGS))
 
 # The same run on the ECO's routed netlist
-eco-crossing-reset-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh \
-                            tb/ubr_sram_models.sv
+eco-crossing-reset-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v $(CROSSING_RESET_BENCH)
 	mkdir -p $(ECO)/crossing_reset_netlist
 	$(call crossing_reset_simulation,$(ECO)/src/rtl/ubr_pkg.sv $(ECO_FLOW)/9_final.v,$(ECO)/crossing_reset_netlist,)
 
-# The same run on a copy of the patched RTL whose ring node resumes three
-# ring edges after the flag release, whatever the core clock, while the
-# core side may still be in its crossing reset. It passes only when the
-# bench itself reports the fault, so a copy that does not build counts as
-# a failure.
-CROSSING_RESET_PATCH     ?= tests/eco/early_ring_resume.patch
-CROSSING_RESET_FAULT_DIR := $(ECO)/crossing_reset_fault
-CROSSING_RESET_FAULT_RTL := $(addprefix $(CROSSING_RESET_FAULT_DIR)/src/,$(RTL_FILES))
+# The same run on a copy of the patched RTL that a patch damages. It
+# passes only when the bench itself reports the fault, so a copy that does
+# not build counts as a failure.
+# $(1) patch, $(2) folder of the copy and the log
+define crossing_reset_fault
+rm -rf $(2)
+mkdir -p $(2)
+cp -r $(ECO)/src $(2)/src
+patch -s -p1 -d $(2)/src < $(1)
+if ( $(call crossing_reset_simulation,$(addprefix $(2)/src/,$(RTL_FILES)),$(2),) ); then \
+  echo "CROSSING RESET FAULT MISSED: $(1)"; exit 1; fi
+grep -q "^CROSSING RESET FAIL" $(2)/simulation.log || \
+  (echo "CROSSING RESET FAULT FAIL: the run reached no verdict"; exit 1)
+@echo "CROSSING RESET FAULT CAUGHT"
+endef
 
-eco-crossing-reset-fault: $(ECO_RTL) $(CROSSING_RESET_PATCH) tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
-	rm -rf $(CROSSING_RESET_FAULT_DIR)
-	mkdir -p $(CROSSING_RESET_FAULT_DIR)
-	cp -r $(ECO)/src $(CROSSING_RESET_FAULT_DIR)/src
-	patch -s -p1 -d $(CROSSING_RESET_FAULT_DIR)/src < $(CROSSING_RESET_PATCH)
-	if ( $(call crossing_reset_simulation,$(CROSSING_RESET_FAULT_RTL),$(CROSSING_RESET_FAULT_DIR),) ); then \
-	  echo "CROSSING RESET FAULT MISSED: $(CROSSING_RESET_PATCH)"; exit 1; fi
-	grep -q "^CROSSING RESET FAIL" $(CROSSING_RESET_FAULT_DIR)/simulation.log || \
-	  (echo "CROSSING RESET FAULT FAIL: the run reached no verdict"; exit 1)
-	@echo "CROSSING RESET FAULT CAUGHT"
+# A ring node that resumes three ring edges after the flag release,
+# whatever the core clock, while the core side may still be in its
+# crossing reset
+CROSSING_RESET_PATCH ?= tests/eco/early_ring_resume.patch
+
+eco-crossing-reset-fault: $(ECO_RTL) $(CROSSING_RESET_PATCH) $(CROSSING_RESET_BENCH)
+	$(call crossing_reset_fault,$(CROSSING_RESET_PATCH),$(ECO)/crossing_reset_fault)
+
+# A crossing reset that also resets the core's configuration, so a ring
+# reset alone disables a streaming engine. The idle engine's trials cannot
+# see it, since the enable runs after the core side's crossing reset.
+CROSSING_RESET_STREAM_PATCH ?= tests/eco/crossing_reset_disables.patch
+
+eco-crossing-reset-stream-fault: $(ECO_RTL) $(CROSSING_RESET_STREAM_PATCH) $(CROSSING_RESET_BENCH)
+	$(call crossing_reset_fault,$(CROSSING_RESET_STREAM_PATCH),$(ECO)/crossing_reset_stream_fault)
 
 # Stuck-at faults in the enables of the ECO's clock gates, tested by one
 # scan capture cycle of random patterns with scan_mode high and scan_en
