@@ -441,8 +441,9 @@ reason.
 6. The locked bench checks test mode in capture at the functional clock
    periods only, and shift is covered by the scan shift simulation of the
    routed netlist. The end of the crossing reset with a core clock slower
-   than a third of the ring clock is checked by a separate bench that
-   probes with one kind of write only (``runs/26_pulse_widths_and_deck.rst``).
+   than a third of the ring clock is checked by a separate bench
+   (``runs/26_pulse_widths_and_deck.rst``), which also resets a streaming
+   engine and one with a write queued in the crossing.
 7. The RTL check proved all but 382 of 14,620 compare points (MAC
    products), which rest on 20,000 random cycles.
 8. The kit's current density limits hold for 11 years at 105 C, not the
