@@ -384,3 +384,12 @@ build   = "python3 tests/faults/damage.py pin-capacitance build/views/ubr_engine
 command = "make -o build/flow/9_final.odb -o build/flow/9_final.def -o build/flow/9_final.v -o build/checks/parasitics/slow.spef -o build/checks/parasitics/nominal.spef -o build/checks/parasitics/fast.spef -o build/views/ubr_engine.lef -o build/views/ubr_engine.v -o build/views/ubr_engine_slow.lib -o build/views/ubr_engine_typical.lib -o build/views/ubr_engine_fast.lib check-models"
 says    = "FAIL  slow input_setup@soft mbist_start"
 needs   = ["build/flow/9_final.def", "build/views/ubr_engine.v", "build/views/ubr_engine_*.spef", "build/checks/parasitics/*.spef"]
+
+# Shift mode timing models: the slow model's hold check of scan_en lowered
+# by 0.1 ns, with its harness figures removed so that they are timed again
+[[fault]]
+name    = "optimistic_shift_model_hold"
+build   = "python3 tests/faults/damage.py check-margin build/views/ubr_engine_shift_slow.lib scan_en hold_rising -0.1 && rm -f build/checks/models/shift/slow_model.txt"
+command = "make -o build/flow/9_final.odb -o build/flow/9_final.def -o build/flow/9_final.v -o build/checks/parasitics/slow.spef -o build/checks/parasitics/nominal.spef -o build/checks/parasitics/fast.spef -o build/views/ubr_engine.lef -o build/views/ubr_engine.v -o build/views/ubr_engine_slow.lib -o build/views/ubr_engine_typical.lib -o build/views/ubr_engine_fast.lib -o build/views/ubr_engine_shift_slow.lib -o build/views/ubr_engine_shift_typical.lib -o build/views/ubr_engine_shift_fast.lib check-models"
+says    = "FAIL  slow input_hold scan_en"
+needs   = ["build/flow/9_final.def", "build/views/ubr_engine.v", "build/views/ubr_engine_*.spef", "build/checks/parasitics/*.spef"]

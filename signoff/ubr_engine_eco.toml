@@ -422,3 +422,12 @@ build   = "python3 tests/faults/damage.py pin-capacitance build/eco/views/ubr_en
 command = "make ECO_KEEP='build/eco/checks/parasitics/slow.spef build/eco/checks/parasitics/nominal.spef build/eco/checks/parasitics/fast.spef build/eco/views/ubr_engine.lef build/eco/views/ubr_engine.v build/eco/views/ubr_engine_slow.lib build/eco/views/ubr_engine_typical.lib build/eco/views/ubr_engine_fast.lib' on-eco-check-models"
 says    = "FAIL  slow input_setup@soft mbist_start"
 needs   = ["build/eco/flow/9_final.def", "build/eco/views/ubr_engine.v", "build/eco/views/ubr_engine_*.spef", "build/eco/checks/parasitics/*.spef"]
+
+# Shift mode timing models: the slow model's hold check of scan_en lowered
+# by 0.1 ns, with its harness figures removed so that they are timed again
+[[fault]]
+name    = "optimistic_shift_model_hold"
+build   = "python3 tests/faults/damage.py check-margin build/eco/views/ubr_engine_shift_slow.lib scan_en hold_rising -0.1 && rm -f build/eco/checks/models/shift/slow_model.txt"
+command = "make ECO_KEEP='build/eco/checks/parasitics/slow.spef build/eco/checks/parasitics/nominal.spef build/eco/checks/parasitics/fast.spef build/eco/views/ubr_engine.lef build/eco/views/ubr_engine.v build/eco/views/ubr_engine_slow.lib build/eco/views/ubr_engine_typical.lib build/eco/views/ubr_engine_fast.lib build/eco/views/ubr_engine_shift_slow.lib build/eco/views/ubr_engine_shift_typical.lib build/eco/views/ubr_engine_shift_fast.lib' on-eco-check-models"
+says    = "FAIL  slow input_hold scan_en"
+needs   = ["build/eco/flow/9_final.def", "build/eco/views/ubr_engine.v", "build/eco/views/ubr_engine_*.spef", "build/eco/checks/parasitics/*.spef"]
