@@ -438,7 +438,7 @@ VIEW_RUN    := $(VIEWS)/run
 FINAL_DB    := $(FLOW)/9_final.odb
 FUNC_LIBS   := $(DESIGN)_slow.lib $(DESIGN)_typical.lib $(DESIGN)_fast.lib
 SHIFT_LIBS  := $(DESIGN)_shift_slow.lib $(DESIGN)_shift_typical.lib $(DESIGN)_shift_fast.lib
-SMALL_VIEWS := $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS) $(DESIGN).sdc $(DESIGN).scan
+SMALL_VIEWS := $(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIBS) $(DESIGN).sdc $(DESIGN)_shift.sdc $(DESIGN).scan
 LARGE_VIEWS := $(DESIGN).v $(DESIGN).gds $(DESIGN)_slow.spef $(DESIGN)_typical.spef $(DESIGN)_fast.spef
 CELL_LEFS   := $(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
@@ -605,25 +605,35 @@ check-models: $(addprefix $(VIEWS)/,$(FUNC_LIBS) $(SHIFT_LIBS)) $(MODEL_FIGURES)
 # ----------------------------------------------------------------------------
 
 # The resolved file must read clean on the routed layout and give the worst
-# slacks of the project constraints within 5 ps.
-SDC_CHECK = ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_slow.spef VIEW_SDC=$(VIEW_RUN)/constraints.sdc \
+# slacks of the project constraints within 5 ps. Each mode has its own file.
+SDC_CHECK = ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_slow.spef VIEW_MODE=$(1) VIEW_SDC=$(VIEW_RUN)/$(2).sdc \
   $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/check_view_sdc.tcl
 
-$(VIEWS)/$(DESIGN).sdc: $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,slow.spef typical.spef fast.spef) \
-                        scripts/view_sdc.tcl scripts/check_view_sdc.tcl $(CONSTRAINTS) | $(VIEW_RUN)
-	$(if $(value layout_view),,$(error no layout command is defined))
-	FINAL_DB=$(FINAL_DB) SLOW_SPEF=$(VIEWS)/$(DESIGN)_slow.spef TYPICAL_SPEF=$(VIEWS)/$(DESIGN)_typical.spef \
-	  FAST_SPEF=$(VIEWS)/$(DESIGN)_fast.spef VIEW_SDC=$(VIEW_RUN)/constraints.sdc \
-	  $(call layout_view,scripts/view_sdc.tcl,$(VIEW_RUN)/constraints.log)
-	$(SDC_CHECK) > $(VIEW_RUN)/sdc_check.log 2>&1; grep -e "^check_setup" -e "^SDC" $(VIEW_RUN)/sdc_check.log
-	PROJECT_SDC=1 $(SDC_CHECK) > $(VIEW_RUN)/sdc_project.log 2>&1; grep "^SDC" $(VIEW_RUN)/sdc_project.log
-	grep -q "^SDC CHECK PASS" $(VIEW_RUN)/sdc_check.log
-	grep -q "^SDC CHECK PASS" $(VIEW_RUN)/sdc_project.log
-	grep -h "^SDC SLACK" $(VIEW_RUN)/sdc_check.log $(VIEW_RUN)/sdc_project.log | awk \
-	  'NR == 1 {setup = $$4; hold = $$6} NR == 2 {d1 = setup - $$4; d2 = hold - $$6} \
-	   END {if (NR != 2 || d1 > 0.005 || d1 < -0.005 || d2 > 0.005 || d2 < -0.005) \
-	   {print "SDC FAIL: the resolved and the project constraints differ in slack"; exit 1}}'
-	cp $(VIEW_RUN)/constraints.sdc $@
+# $(1) is the mode, $(2) the stem of the run files and $(3) that of the checks' logs.
+define constraints_view
+$(if $(value layout_view),,$(error no layout command is defined))
+FINAL_DB=$(FINAL_DB) SLOW_SPEF=$(VIEWS)/$(DESIGN)_slow.spef TYPICAL_SPEF=$(VIEWS)/$(DESIGN)_typical.spef \
+  FAST_SPEF=$(VIEWS)/$(DESIGN)_fast.spef VIEW_MODE=$(1) VIEW_SDC=$(VIEW_RUN)/$(2).sdc \
+  $(call layout_view,scripts/view_sdc.tcl,$(VIEW_RUN)/$(2).log)
+$(call SDC_CHECK,$(1),$(2)) > $(VIEW_RUN)/$(3)_check.log 2>&1; grep -e "^check_setup" -e "^SDC" $(VIEW_RUN)/$(3)_check.log
+PROJECT_SDC=1 $(call SDC_CHECK,$(1),$(2)) > $(VIEW_RUN)/$(3)_project.log 2>&1; grep "^SDC" $(VIEW_RUN)/$(3)_project.log
+grep -q "^SDC CHECK PASS" $(VIEW_RUN)/$(3)_check.log
+grep -q "^SDC CHECK PASS" $(VIEW_RUN)/$(3)_project.log
+grep -h "^SDC SLACK" $(VIEW_RUN)/$(3)_check.log $(VIEW_RUN)/$(3)_project.log | awk \
+  'NR == 1 {setup = $$4; hold = $$6} NR == 2 {d1 = setup - $$4; d2 = hold - $$6} \
+   END {if (NR != 2 || d1 > 0.005 || d1 < -0.005 || d2 > 0.005 || d2 < -0.005) \
+   {print "SDC FAIL: the resolved and the project constraints differ in slack"; exit 1}}'
+cp $(VIEW_RUN)/$(2).sdc $@
+endef
+
+SDC_VIEW_INPUTS := $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,slow.spef typical.spef fast.spef) \
+                   scripts/view_sdc.tcl scripts/check_view_sdc.tcl $(CONSTRAINTS)
+
+$(VIEWS)/$(DESIGN).sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
+	$(call constraints_view,func,constraints,sdc)
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
+	$(call constraints_view,shift,shift_constraints,shift_sdc)
 
 # ============================================================================
 # ECO on the routed database

@@ -2,7 +2,8 @@
 # check_view_sdc.tcl : resolved constraints read on the routed layout
 # ============================================================================
 
-# ROUTED_DEF=FILE SPEF=FILE VIEW_SDC=FILE openroad -exit -no_init scripts/check_view_sdc.tcl
+# ROUTED_DEF=FILE SPEF=FILE VIEW_MODE=func|shift VIEW_SDC=FILE
+#   openroad -exit -no_init scripts/check_view_sdc.tcl
 # With PROJECT_SDC=1 the project's own constraints are read instead, for
 # the slack comparison. Ends with SDC CHECK PASS or SDC CHECK FAIL.
 
@@ -11,10 +12,12 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {ROUTED_DEF SPEF VIEW_SDC} {
+foreach name {ROUTED_DEF SPEF VIEW_MODE VIEW_SDC} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
+}
+foreach name {ROUTED_DEF SPEF VIEW_SDC} {
   if {![file exists $::env($name)]} {
     fail "$::env($name) does not exist"
   }
@@ -80,7 +83,7 @@ foreach query $queries {
   }]
 }
 if {$project_sdc} {
-  set ::SIGNOFF_MODE     func
+  set ::SIGNOFF_MODE     $::env(VIEW_MODE)
   set ::SIGNOFF_CORNER   slow_1p08V_125C
   set ::SIGNOFF_ROLE     slow
   set ::clock_tree_built 1

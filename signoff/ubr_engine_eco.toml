@@ -381,6 +381,10 @@ committed = "views/ubr_engine.sdc"
 built     = "build/eco/views/ubr_engine.sdc"
 
 [[rebuilt]]
+committed = "views/ubr_engine_shift.sdc"
+built     = "build/eco/views/ubr_engine_shift.sdc"
+
+[[rebuilt]]
 committed = "views/ubr_engine.scan"
 built     = "build/eco/views/ubr_engine.scan"
 
