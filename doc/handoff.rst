@@ -41,8 +41,11 @@ are given in the table below.
    ``ubr_engine_slow.lib``     timing model, slow corner at end of life
    ``ubr_engine_typical.lib``  timing model, typical corner
    ``ubr_engine_fast.lib``     timing model, fast corner
+   ``ubr_engine_shift_*.lib``  timing models of the shift mode at the
+                               same three corners
    ``ubr_engine.sdc``          functional constraints with every value
                                resolved, for the chip's flat timing
+   ``ubr_engine_shift.sdc``    the same for the shift mode
    ``ubr_engine.scan``         the twelve scan chains, flop by flop
    ``ubr_engine.v``            routed netlist without fill cells (built)
    ``ubr_engine.gds``          layout (built)
@@ -50,7 +53,8 @@ are given in the table below.
                                corners (built)
    ==========================  =========================================
 
-The models are functional-mode models without a driving cell on the ports.
+The models are functional-mode models without a driving cell on the ports,
+and the shift models follow the shift mode's constraints (section 5.2).
 Each folds in its corner's derates (at the slow corner the grade's, 1.1025
 late on cells) and a margin of 5 ps to the pessimistic side, so the chip
 must time the block's instances with a derate of 1.0. The checks of
@@ -58,6 +62,19 @@ must time the block's instances with a derate of 1.0. The checks of
 bound in the block's constraints ignores clock latency. ``make
 check-models`` times each model in a harness under the block's port
 budgets against the flat block with the same parasitics, at every corner.
+From run 74 on it also times every port with a strong driver
+(``sg13g2_buf_16``) and 5 fF loads, and with a weak driver
+(``sg13g2_buf_1``) behind 0.1 pF of wire and 0.1 pF loads. No functional
+or shift model figure was better than flat timing by more than 5 ps on
+either layout (``runs/27_model_points_and_shift.rst``). The shift models'
+hold and removal checks carry a margin of 50 ps, because ``scan_en``
+reaches its buffer tree over 0.15 pF of wire that the model shows as a
+lumped pin capacitance. The setup checks of ``scan_en`` and both resets in
+the shift models take no clock latency credit either, which makes them up
+to 1.87 ns pessimistic at the 40 ns test period. OpenSTA keeps each net's
+reduced parasitics with the port loads of its first delay calculation, so
+a chip session that changes a port's load after timing the block's
+netlist and SPEF must read the SPEF again.
 In run 42 no figure of the models was better than flat timing by more
 than 1.2 ps (an input hold check at the slow corner). The minimum period of
 ``core_clk`` is 6.601 ns at the slow corner, 5.4 ps above flat
@@ -70,9 +87,10 @@ chip's own timer may report no pulse width check of a clock that a path
 exception starts from, as OpenSTA does, so the chip must check that its
 report contains them.
 
-The views of release 1.2 differ from those of release 1.1 in the three
-timing models and the resolved constraints, which follow the ECO's clock
-tree and repairs. The abstract and the scan chains are unchanged, since
+The views of release 1.2 differ from those of release 1.1 in the timing
+models and the resolved constraints, which follow the ECO's clock tree and
+repairs. The shift models and the shift constraints are new in release
+1.2. The abstract and the scan chains are unchanged, since
 the ECO keeps every port, pin and chain. The crossing bounds of the
 block's constraints are not in the models. For hold at the chip level,
 flat timing with the netlist and SPEF of the block is the reference, and
@@ -419,10 +437,12 @@ fill step needs the GDS, not the abstract. TopMetal2 is free for the chip.
 The open items of the block at release are listed below, each with its
 reason.
 
-1. The timing models are held to flat timing at each port's worst path
-   and at the slews and loads of the block's port budgets only, and in
-   each clock's minimum pulse width. Other slews and loads are not
-   compared, and the shift mode has no model (section 1).
+1. The timing models are held to flat timing at each port's worst path,
+   at three drive points and in each clock's minimum pulse width. Loads
+   below 5 fF and drivers weaker than ``sg13g2_buf_1`` behind 0.1 pF are
+   not compared. The shift models' 50 ps hold margin rests on the largest
+   error measured on the two layouts, not on a bound, and capture has no
+   model of its own (section 1).
 2. The IR drop was computed with ideal supplies at the block's pins. The
    chip's grid and bumps are not in it.
 3. DRC ran with the kit's extra rules but without the density rules, and
@@ -442,8 +462,9 @@ reason.
    periods only, and shift is covered by the scan shift simulation of the
    routed netlist. The end of the crossing reset with a core clock slower
    than a third of the ring clock is checked by a separate bench
-   (``runs/26_pulse_widths_and_deck.rst``), which also resets a streaming
-   engine and one with a write queued in the crossing.
+   (``runs/26_pulse_widths_and_deck.rst``, ``runs/27_model_points_and_shift.rst``),
+   which also resets a streaming engine and one with a write queued in the
+   crossing.
 7. The RTL check proved all but 382 of 14,620 compare points (MAC
    products), which rest on 20,000 random cycles.
 8. The kit's current density limits hold for 11 years at 105 C, not the

@@ -71,3 +71,9 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 70,26_pulse_widths_and_deck.rst,sign-off,ECO faults check alone: 11 of 11 planted faults caught; optimistic_model_pulse among them (877 s),not timed,not timed,not timed,not run,not run,not counted,not counted
 71,26_pulse_widths_and_deck.rst,release,make release at 2e43942: release 1.1 SIGNOFF PASS; ECO SIGNOFF FAIL on equiv alone (104 registers undecided); own checks pass; whole DRC deck passes on both GDS; figures equal to run 61,0.925,0.000,0.043,0,0,35750,595051
 72,26_pulse_widths_and_deck.rst,bench,crossing reset bench at 7.52 to 100 ns core clocks: 1152 trials pass on the patched RTL; the frozen RTL and the routed netlist; a copy resuming at F + 3 fails 304,not timed,not timed,not timed,not run,not run,not counted,not counted
+73,27_model_points_and_shift.rst,sign-off,ECO equiv check alone on signoff 1.6d: the same 104 MAC product registers undecided (632 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+74,27_model_points_and_shift.rst,views,model check at the budgets and at a strong and a weak driver on both layouts: 2211 figures pass after the flat side reads its parasitics again; a model with mbist_start 4 fF low fails at the weak driver only,not timed,not timed,not timed,not run,not run,not counted,not counted
+75,27_model_points_and_shift.rst,views,shift models and shift constraints on both layouts: 46 then 13 figures better than flat; 2274 pass with latency-free tester inputs and a 50 ps hold margin; functional views unchanged,not timed,not timed,not timed,not run,not run,not counted,not counted
+76,27_model_points_and_shift.rst,bench,crossing reset bench with streaming and queued-write trials: 4608 pass on the patched RTL; the frozen RTL and the routed netlist; early resume copy fails 612; configuration reset copy fails 1272 and passes the old bench,not timed,not timed,not timed,not run,not run,not counted,not counted
+77,27_model_points_and_shift.rst,release,make release at 1847acc: release 1.1 SIGNOFF PASS (14 faults caught); ECO SIGNOFF FAIL on equiv alone (104 registers undecided); 13 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS; figures equal to run 71,0.925,0.000,0.043,0,0,35750,595051
+78,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of 1847acc: 8 passed; 0 failed (589 s),not timed,not timed,not timed,not run,not run,not counted,not counted
