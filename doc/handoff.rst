@@ -62,7 +62,19 @@ must time the block's instances with a derate of 1.0. The checks of
 bound in the block's constraints ignores clock latency. ``make
 check-models`` times each model in a harness under the block's port
 budgets against the flat block with the same parasitics, at every corner.
-From run 74 on it also times every port with a strong driver
+In run 42 no figure of the models was better than flat timing by more
+than 1.2 ps (an input hold check at the slow corner). The minimum period of
+``core_clk`` is 6.601 ns at the slow corner, 5.4 ps above flat
+register-to-register timing, and the largest pessimism is 0.530 ns on the
+setup check of ``core_rst_n`` against ``core_clk``. From run 69 on the
+check also compares each clock's high and low minimum pulse width with the
+least slack over the flat block's clock sinks. The models' pulse widths are
+27 to 349 ps more pessimistic (``runs/26_pulse_widths_and_deck.rst``). The
+chip's own timer may report no pulse width check of a clock that a path
+exception starts from, as OpenSTA does, so the chip must check that its
+report contains them.
+
+From run 74 on the check also times every port with a strong driver
 (``sg13g2_buf_16``) and 5 fF loads, and with a weak driver
 (``sg13g2_buf_1``) behind 0.1 pF of wire and 0.1 pF loads. No functional
 or shift model figure was better than flat timing by more than 5 ps on
@@ -75,17 +87,6 @@ to 1.87 ns pessimistic at the 40 ns test period. OpenSTA keeps each net's
 reduced parasitics with the port loads of its first delay calculation, so
 a chip session that changes a port's load after timing the block's
 netlist and SPEF must read the SPEF again.
-In run 42 no figure of the models was better than flat timing by more
-than 1.2 ps (an input hold check at the slow corner). The minimum period of
-``core_clk`` is 6.601 ns at the slow corner, 5.4 ps above flat
-register-to-register timing, and the largest pessimism is 0.530 ns on the
-setup check of ``core_rst_n`` against ``core_clk``. From run 69 on the
-check also compares each clock's high and low minimum pulse width with the
-least slack over the flat block's clock sinks. The models' pulse widths are
-27 to 349 ps more pessimistic (``runs/26_pulse_widths_and_deck.rst``). The
-chip's own timer may report no pulse width check of a clock that a path
-exception starts from, as OpenSTA does, so the chip must check that its
-report contains them.
 
 The views of release 1.2 differ from those of release 1.1 in the timing
 models and the resolved constraints, which follow the ECO's clock tree and
