@@ -905,7 +905,13 @@ eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr
 # a CTRL disable or a TUNE_REQ probe must be refused before the edge and
 # follow the acceptance table after it. On an idle engine a STATUS read
 # must be accepted at every offset. STATUS and ERROR must then show the
-# state that the reset and the probe leave.
+# state that the reset and the probe leave. A fourth set enables the
+# engine in time to run before the reset and sends a CTRL disable whose
+# address word lands from four ring edges before the first edge after the
+# fall to two after it. The disable must be accepted up to that edge and
+# refused from the second one after it, and only a frame complete before
+# the fall may run. STATUS must then free, and a CTRL write must be
+# accepted and run.
 # CROSSING_RESET_RTL takes other design files, package first, such as the
 # frozen RTL, and CROSSING_RESET_ARGS the bench's plusargs.
 CROSSING_RESET_RTL   ?= $(ECO_RTL)
