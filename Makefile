@@ -646,7 +646,7 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
         eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
         eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
-        eco-crossing-reset-stream-fault eco-capture-fault \
+        eco-crossing-reset-stream-fault eco-crossing-reset-assert-fault eco-capture-fault \
         equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
         eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault
 
@@ -959,6 +959,15 @@ CROSSING_RESET_STREAM_PATCH ?= tests/eco/crossing_reset_disables.patch
 
 eco-crossing-reset-stream-fault: $(ECO_RTL) $(CROSSING_RESET_STREAM_PATCH) $(CROSSING_RESET_BENCH)
 	$(call crossing_reset_fault,$(CROSSING_RESET_STREAM_PATCH),$(ECO)/crossing_reset_stream_fault)
+
+# A ring node whose hold takes effect one ring edge after the flag is seen,
+# so a frame decided at the third ring edge after a reset falls is still
+# accepted. The release is unchanged, so only the probes around the
+# assertion can see it.
+CROSSING_RESET_ASSERT_PATCH ?= tests/eco/late_flag_hold.patch
+
+eco-crossing-reset-assert-fault: $(ECO_RTL) $(CROSSING_RESET_ASSERT_PATCH) $(CROSSING_RESET_BENCH)
+	$(call crossing_reset_fault,$(CROSSING_RESET_ASSERT_PATCH),$(ECO)/crossing_reset_assert_fault)
 
 # Stuck-at faults in the enables of the ECO's clock gates, tested by one
 # scan capture cycle of random patterns with scan_mode high and scan_en
