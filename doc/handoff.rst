@@ -465,7 +465,7 @@ reason.
    than a third of the ring clock is checked by a separate bench
    (``runs/26_pulse_widths_and_deck.rst``, ``runs/27_model_points_and_shift.rst``),
    which also resets a streaming engine and one with a write queued in the
-   crossing.
+   crossing, and probes the reset's assertion in test mode.
 7. The RTL check proved all but 382 of 14,620 compare points (MAC
    products), which rest on 20,000 random cycles.
 8. The kit's current density limits hold for 11 years at 105 C, not the

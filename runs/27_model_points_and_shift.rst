@@ -3,14 +3,15 @@
 .. ===========================================================================
 
 =======================================================================
-Runs 73 to 78: model drive points, shift views, crossing reset, release
+Runs 73 to 79: model drive points, shift views, crossing reset, release
 =======================================================================
 
 These runs tried the pending ``equiv`` row of the ECO once more, held the
 timing models to flat timing at other drivers and loads, added timing
 models and resolved constraints of the shift mode to the hand-off views,
 extended the crossing reset bench to an engine that streams or holds a
-queued write, and repeated the release run. None of them changed a layout
+queued write and then to the reset's assertion, and repeated the release
+run. None of them changed a layout
 or a functional view.
 
 .. table:: Runs
@@ -34,6 +35,10 @@ or a functional view.
                      locked limits, from an empty ``build/``
    78   ``1847acc``  ``bash .ci/run`` in a clean clone, empty environment and
                      ``HOME``
+   79   ``65eb630``  the crossing reset targets of run 76 and
+                     ``eco-crossing-reset-assert-fault``, in a copy of run
+                     71's ECO build, and the bench of ``6302811`` on the new
+                     bad copy
    ===  ===========  ========================================================
 
 1 Equivalence retry (run 73)
@@ -246,7 +251,59 @@ and ``HOME``, ended ``ci: 8 passed, 0 failed`` in 589 seconds, beside the
 release run. The eco benches step now runs the second bad copy of the
 crossing reset bench.
 
-7 Not run
+7 Crossing reset assertion (run 79)
+===================================
+
+The bench probed the release of the crossing reset only. 2,016 more trials
+probe its assertion (interface specification 3.3), at the same core
+periods, phases, reset kinds and pulse lengths, with edge A the first ring
+edge after the first reset falls. A ``CTRL`` enable is sent early enough
+that its window closes before any probe can run, and slot 0 streams, so
+the first result dates it. A ``CTRL`` disable whose address word is
+registered from A - 4 to A + 2 is then the probe: up to A it must be
+accepted, since the flag is seen two or three ring edges after the reset
+asserts, at A + 1 either outcome is allowed, and from A + 2 it must be
+refused, with ``ERROR.refused`` to match. A frame complete before the
+fall is queued at the reset and may run or be dropped, but if it runs the
+stream must stop within its window. Frames decided at A or later, or whose
+last word met a ring reset, must never run, a stopped stream must never
+start again, and a core reset that covers a core edge must stop the stream
+there. Afterwards the view must free, and a ``CTRL`` write that toggles
+the enable must be accepted and run and the view free again, which shows
+the counts restarted on both sides. The results are given in the table
+below.
+
+.. table:: Crossing reset bench with the assertion trials (run 79)
+
+   ===============================  ======================================
+   design                           result
+   ===============================  ======================================
+   patched RTL                      PASS, 6,624 trials
+   frozen RTL                       PASS, 6,624 trials
+   ECO's routed netlist             PASS, 6,624 trials
+   early resume copy                FAIL, 612 of 6,624 trials
+   configuration reset copy         FAIL, 2,017 of 6,624 trials
+   late hold copy                   FAIL, 157 of 6,624 trials
+   ===============================  ======================================
+
+The new copy (``tests/eco/late_flag_hold.patch``) lets the ring node's hold take effect
+one ring edge after the flag is seen, and failed first with::
+
+  CROSSING RESET FAIL: 157 of 6624 trials, first trial 134: CTRL disable
+  at fall edge + 2 (ring edge 10355) accepted, expected refused
+
+The bench of ``6302811`` passes it (``CROSSING RESET PASS: 4608 trials``).
+``make eco-crossing-reset-assert-fault`` runs it in CI. The five targets
+on the patched RTL, the routed netlist and the three copies took 3.6
+minutes together. Of the 2,016 probes 756 were accepted, 180
+refused and 1,080 lost to a ring reset, for which only "never runs" is
+checked. At A + 1 all 180 were accepted, so the refused outcome there was
+never seen, and a queued disable ran only at A - 4. The trials run in test
+mode capture alone, and the writes are ``CTRL`` writes, because table
+writes leave the memories unchanged in test mode (7.4), so a mixture of two
+entries would show only as a wrong enable state.
+
+8 Not run
 =========
 
 Loads below the budgets were compared at 5 fF only, and no driver slower
