@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =======================================================================
-Runs 73 to 79: model drive points, shift views, crossing reset, release
+Runs 73 to 80: model drive points, shift views, crossing reset, release
 =======================================================================
 
 These runs tried the pending ``equiv`` row of the ECO once more, held the
@@ -39,6 +39,8 @@ or a functional view.
                      ``eco-crossing-reset-assert-fault``, in a copy of run
                      71's ECO build, and the bench of ``6302811`` on the new
                      bad copy
+   80   ``4085f90``  ``bash .ci/run`` in a clean clone, empty environment and
+                     ``HOME``
    ===  ===========  ========================================================
 
 1 Equivalence retry (run 73)
@@ -243,13 +245,15 @@ passed on both GDS files, 862 rules with no marker (842 and 835 seconds).
 ``make release`` ended with status 2, because the ECO's sign-off failed on
 ``equiv``.
 
-6 CI (run 78)
-=============
+6 CI (runs 78 and 80)
+=====================
 
 ``bash .ci/run`` in a clean clone of ``1847acc``, with an empty environment
 and ``HOME``, ended ``ci: 8 passed, 0 failed`` in 589 seconds, beside the
 release run. The eco benches step now runs the second bad copy of the
-crossing reset bench.
+crossing reset bench. At ``4085f90``, with the assertion trials and the
+third bad copy, it ended ``ci: 8 passed, 0 failed`` in 819 seconds (run
+80).
 
 7 Crossing reset assertion (run 79)
 ===================================

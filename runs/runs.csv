@@ -78,3 +78,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 77,27_model_points_and_shift.rst,release,make release at 1847acc: release 1.1 SIGNOFF PASS (14 faults caught); ECO SIGNOFF FAIL on equiv alone (104 registers undecided); 13 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS; figures equal to run 71,0.925,0.000,0.043,0,0,35750,595051
 78,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of 1847acc: 8 passed; 0 failed (589 s),not timed,not timed,not timed,not run,not run,not counted,not counted
 79,27_model_points_and_shift.rst,bench,crossing reset bench with assertion trials: 6624 pass on the patched RTL; the frozen RTL and the routed netlist; bad copies fail 612; 2017 and 157 (late hold copy; passes the bench of 6302811),not timed,not timed,not timed,not run,not run,not counted,not counted
+80,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of 4085f90: 8 passed; 0 failed (819 s),not timed,not timed,not timed,not run,not run,not counted,not counted
