@@ -605,7 +605,8 @@ check-models: $(addprefix $(VIEWS)/,$(FUNC_LIBS) $(SHIFT_LIBS)) $(MODEL_FIGURES)
 # ----------------------------------------------------------------------------
 
 # The resolved file must read clean on the routed layout and give the worst
-# slacks of the project constraints within 5 ps. Each mode has its own file.
+# slacks of the project constraints within 5 ps, overall and through each
+# port. Each mode has its own file.
 SDC_CHECK = ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_slow.spef VIEW_MODE=$(1) VIEW_SDC=$(VIEW_RUN)/$(2).sdc \
   $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/check_view_sdc.tcl
 
@@ -615,10 +616,11 @@ $(if $(value layout_view),,$(error no layout command is defined))
 FINAL_DB=$(FINAL_DB) SLOW_SPEF=$(VIEWS)/$(DESIGN)_slow.spef TYPICAL_SPEF=$(VIEWS)/$(DESIGN)_typical.spef \
   FAST_SPEF=$(VIEWS)/$(DESIGN)_fast.spef VIEW_MODE=$(1) VIEW_SDC=$(VIEW_RUN)/$(2).sdc \
   $(call layout_view,scripts/view_sdc.tcl,$(VIEW_RUN)/$(2).log)
-$(call SDC_CHECK,$(1),$(2)) > $(VIEW_RUN)/$(3)_check.log 2>&1; grep -e "^check_setup" -e "^SDC" $(VIEW_RUN)/$(3)_check.log
-PROJECT_SDC=1 $(call SDC_CHECK,$(1),$(2)) > $(VIEW_RUN)/$(3)_project.log 2>&1; grep "^SDC" $(VIEW_RUN)/$(3)_project.log
-grep -q "^SDC CHECK PASS" $(VIEW_RUN)/$(3)_check.log
+PROJECT_SDC=1 $(call SDC_CHECK,$(1),$(2)) > $(VIEW_RUN)/$(3)_project.log 2>&1; grep -e "^SDC SLACK" -e "^SDC CHECK" $(VIEW_RUN)/$(3)_project.log
 grep -q "^SDC CHECK PASS" $(VIEW_RUN)/$(3)_project.log
+REFERENCE=$(VIEW_RUN)/$(3)_project.log $(call SDC_CHECK,$(1),$(2)) > $(VIEW_RUN)/$(3)_check.log 2>&1; \
+  grep -e "^check_setup" -e "^SDC SLACK" -e "^SDC PORT DIFFERS" -e "^SDC PORTS" -e "^SDC CHECK" $(VIEW_RUN)/$(3)_check.log
+grep -q "^SDC CHECK PASS" $(VIEW_RUN)/$(3)_check.log
 grep -h "^SDC SLACK" $(VIEW_RUN)/$(3)_check.log $(VIEW_RUN)/$(3)_project.log | awk \
   'NR == 1 {setup = $$4; hold = $$6} NR == 2 {d1 = setup - $$4; d2 = hold - $$6} \
    END {if (NR != 2 || d1 > 0.005 || d1 < -0.005 || d2 > 0.005 || d2 < -0.005) \

@@ -5,7 +5,8 @@
 # ROUTED_DEF=FILE SPEF=FILE VIEW_MODE=func|shift VIEW_SDC=FILE
 #   openroad -exit -no_init scripts/check_view_sdc.tcl
 # With PROJECT_SDC=1 the project's own constraints are read instead, for
-# the slack comparison. Ends with SDC CHECK PASS or SDC CHECK FAIL.
+# the slack comparison, and REFERENCE names that run's log for the port
+# slacks. Ends with SDC CHECK PASS or SDC CHECK FAIL.
 
 proc fail {text} {
   puts "SDC CHECK FAIL: $text"
@@ -103,6 +104,11 @@ if {[llength $misses]} {
   fail "[llength $misses] queries match nothing, first [lindex $misses 0]"
 }
 
+# OpenSTA keeps each net's reduced parasitics with the port loads of its
+# first delay calculation. The project constraints time the clocks for the
+# mean arrival before their last set_load, so the parasitics are read again.
+read_spef $::env(SPEF)
+
 # ----------------------------------------------------------------------------
 # Timing set-up and slack
 # ----------------------------------------------------------------------------
@@ -126,4 +132,72 @@ if {![regexp {worst slack\s+\S+\s+(-?[0-9.]+)} $setup -> setup] ||
   fail "no worst slack in the timing report"
 }
 puts "SDC SLACK setup $setup hold $hold"
+
+# ----------------------------------------------------------------------------
+# Slack through each port
+# ----------------------------------------------------------------------------
+
+# The worst slacks alone miss a port budget that does not set the block's
+# worst path, so each port's worst setup and hold slack is written too. The
+# resolved file's run compares them with the project run's, named by
+# REFERENCE, within 5 ps.
+proc worst {args} {
+  set slacks [lmap end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    get_property $end slack
+  }]
+  if {[llength $slacks] == 0} {
+    return none
+  }
+  return [format %.4f [tcl::mathfunc::min {*}$slacks]]
+}
+
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+set figures [dict create]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in $clocks} {
+    continue
+  }
+  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  dict set figures "setup $name" [worst $side $port -path_delay max]
+  dict set figures "hold $name" [worst $side $port -path_delay min]
+}
+dict for {key value} $figures {
+  puts "SDC PORT $key $value"
+}
+
+if {[info exists ::env(REFERENCE)]} {
+  if {[catch {open $::env(REFERENCE)} file]} {
+    fail "cannot read $::env(REFERENCE)"
+  }
+  set reference [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {[lrange $line 0 1] eq {SDC PORT}} {
+      if {[llength $line] != 5} {
+        fail "unparsed line in $::env(REFERENCE): $line"
+      }
+      dict set reference "[lindex $line 2] [lindex $line 3]" [lindex $line 4]
+    }
+  }
+  close $file
+  if {[dict size $reference] == 0} {
+    fail "$::env(REFERENCE) gives no port slack"
+  }
+  if {[lsort [dict keys $reference]] ne [lsort [dict keys $figures]]} {
+    fail "the ports differ from those of $::env(REFERENCE)"
+  }
+  set differ 0
+  dict for {key value} $figures {
+    set expected [dict get $reference $key]
+    if {($value eq "none") != ($expected eq "none") ||
+        ($value ne "none" && abs($value - $expected) > 0.005)} {
+      puts "SDC PORT DIFFERS: $key $value against $expected"
+      incr differ
+    }
+  }
+  if {$differ} {
+    fail "$differ port slacks differ from the project constraints' by more than 5 ps"
+  }
+  puts "SDC PORTS: [dict size $figures] port slacks within 5 ps of the project constraints'"
+}
 puts "SDC CHECK PASS: [expr {$project_sdc ? {project constraints} : $::env(VIEW_SDC)}] read clean"
