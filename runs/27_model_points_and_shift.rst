@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =======================================================================
-Runs 73 to 80: model drive points, shift views, crossing reset, release
+Runs 73 to 81: model drive points, shift views, crossing reset, release
 =======================================================================
 
 These runs tried the pending ``equiv`` row of the ECO once more, held the
@@ -41,6 +41,8 @@ or a functional view.
                      bad copy
    80   ``4085f90``  ``bash .ci/run`` in a clean clone, empty environment and
                      ``HOME``
+   81   ``0418db5``  ``make views`` on the copies of run 75, and the check of
+                     the resolved shift constraints on a damaged copy
    ===  ===========  ========================================================
 
 1 Equivalence retry (run 73)
@@ -307,7 +309,36 @@ mode capture alone, and the writes are ``CTRL`` writes, because table
 writes leave the memories unchanged in test mode (7.4), so a mixture of two
 entries would show only as a wrong enable state.
 
-8 Not run
+8 Resolved constraints port by port (run 81)
+============================================
+
+The check of the resolved constraints compared only the worst setup and
+hold slack with those of the project constraints. A copy of the resolved
+shift constraints whose core scan inputs take 17 ns instead of 16 ns
+passes that comparison (setup 6.0851 ns in both), because no scan input
+sets the worst path. The check now also writes the worst setup and hold
+slack through every port, 250 figures in each mode, and the resolved
+file's run must give each within 5 ps of the project run's. The damaged
+copy then failed::
+
+  SDC PORT DIFFERS: setup scan_in[10] 21.0222 against 22.0217
+  ...
+  SDC CHECK FAIL: 11 port slacks differ from the project constraints' by
+  more than 5 ps
+
+The first run of the new check failed on the committed files too, at
+``mbist_done`` and ``mbist_fail`` (setup 52 ps, hold 39 ps better with
+the project constraints). The project constraints time the clocks for the
+mean arrival before they set the 20 fF load of these two outputs, and the
+session had read the SPEF first, so OpenSTA kept the outputs' parasitics
+without the load (section 2). Read again, the parasitics gave
+``mbist_done`` a setup slack of 3.1797 ns at the slow corner, equal to the
+resolved file's 3.1792 ns and to sign-off's own timing of the ECO in run
+77 (3.1797 ns), so the resolved file and sign-off were right. The check
+now reads the SPEF again after the constraints, and both layouts then
+passed in both modes with the resolved files unchanged byte for byte.
+
+9 Not run
 =========
 
 Loads below the budgets were compared at 5 fF only, and no driver slower

@@ -79,3 +79,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 78,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of 1847acc: 8 passed; 0 failed (589 s),not timed,not timed,not timed,not run,not run,not counted,not counted
 79,27_model_points_and_shift.rst,bench,crossing reset bench with assertion trials: 6624 pass on the patched RTL; the frozen RTL and the routed netlist; bad copies fail 612; 2017 and 157 (late hold copy; passes the bench of 6302811),not timed,not timed,not timed,not run,not run,not counted,not counted
 80,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of 4085f90: 8 passed; 0 failed (819 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+81,27_model_points_and_shift.rst,views,resolved constraints compared port by port: 250 slacks per mode within 5 ps on both layouts after the check reads its parasitics again; a copy with scan inputs at 17 ns passes the worst-slack comparison and fails 11 ports,not timed,not timed,not timed,not run,not run,not counted,not counted
