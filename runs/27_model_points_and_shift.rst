@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =======================================================================
-Runs 73 to 81: model drive points, shift views, crossing reset, release
+Runs 73 to 83: model drive points, shift views, crossing reset, release
 =======================================================================
 
 These runs tried the pending ``equiv`` row of the ECO once more, held the
@@ -43,6 +43,10 @@ or a functional view.
                      ``HOME``
    81   ``0418db5``  ``make views`` on the copies of run 75, and the check of
                      the resolved shift constraints on a damaged copy
+   82   ``ccc21bc``  ``make release`` in the project's folder beside the
+                     locked limits, from an empty ``build/``
+   83   ``ccc21bc``  ``bash .ci/run`` in a clean clone, empty environment and
+                     ``HOME``
    ===  ===========  ========================================================
 
 1 Equivalence retry (run 73)
@@ -338,8 +342,24 @@ resolved file's 3.1792 ns and to sign-off's own timing of the ECO in run
 now reads the SPEF again after the constraints, and both layouts then
 passed in both modes with the resolved files unchanged byte for byte.
 
-9 Not run
-=========
+9 Release run at the last change (runs 82 and 83)
+=================================================
+
+``make release`` at ``ccc21bc``, with the assertion trials and the port
+comparison of the resolved constraints, took 110 minutes and ended with the
+verdicts of run 77. The ECO's ``equiv`` check took 795 seconds and left the
+same 104 registers undecided. ``record`` (17 and 18 figures), ``rebuilt``
+(10 of 10), ``frozen`` (6 of 6) and ``faults`` (14 and 13 caught) passed,
+the resolved constraints of both modes gave their 250 port slacks within
+5 ps on both layouts, the model checks gave 2,211 and 2,274 figures, the
+crossing reset bench passed its 6,624 trials on the patched RTL and the
+routed netlist, every other own check passed, and the whole deck found no
+marker on either GDS (718 and 720 seconds). ``bash .ci/run`` in a clean
+clone of the same commit ended ``ci: 8 passed, 0 failed`` in 643 seconds,
+beside the release run.
+
+10 Not run
+==========
 
 Loads below the budgets were compared at 5 fF only, and no driver slower
 than ``sg13g2_buf_1`` behind 0.1 pF. The shift models' 50 ps hold margin

@@ -80,3 +80,5 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 79,27_model_points_and_shift.rst,bench,crossing reset bench with assertion trials: 6624 pass on the patched RTL; the frozen RTL and the routed netlist; bad copies fail 612; 2017 and 157 (late hold copy; passes the bench of 6302811),not timed,not timed,not timed,not run,not run,not counted,not counted
 80,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of 4085f90: 8 passed; 0 failed (819 s),not timed,not timed,not timed,not run,not run,not counted,not counted
 81,27_model_points_and_shift.rst,views,resolved constraints compared port by port: 250 slacks per mode within 5 ps on both layouts after the check reads its parasitics again; a copy with scan inputs at 17 ns passes the worst-slack comparison and fails 11 ports,not timed,not timed,not timed,not run,not run,not counted,not counted
+82,27_model_points_and_shift.rst,release,make release at ccc21bc: release 1.1 SIGNOFF PASS (14 faults caught); ECO SIGNOFF FAIL on equiv alone (104 registers undecided; 795 s); 13 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS; figures equal to run 71,0.925,0.000,0.043,0,0,35750,595051
+83,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of ccc21bc: 8 passed; 0 failed (643 s),not timed,not timed,not timed,not run,not run,not counted,not counted
