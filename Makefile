@@ -346,9 +346,9 @@ signoff-timing: $(FLOW)/9_final.gds $(ROUTED)
 
 # The kit's density rules on the block's GDS, as a figure for the chip's
 # fill: the block carries no metal fill (integration notes, 7), so the
-# global minimums are expected to fail. The report is written when the
-# kit's deck has printed the density of every layer, and fails otherwise. On the ECO's layout:
-# make on-eco-density-report.
+# global minimums are expected to fail. The report is written when the kit's
+# deck has printed the density of every layer, and fails otherwise. On the
+# ECO's layout: make on-eco-density-report.
 DENSITY_DIR   := $(BUILD)/checks/density
 DENSITY_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DENSITY_LINES := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
@@ -610,7 +610,8 @@ check-models: $(addprefix $(VIEWS)/,$(FUNC_LIBS) $(SHIFT_LIBS)) $(MODEL_FIGURES)
 SDC_CHECK = ROUTED_DEF=$(ROUTED) SPEF=$(VIEWS)/$(DESIGN)_slow.spef VIEW_MODE=$(1) VIEW_SDC=$(VIEW_RUN)/$(2).sdc \
   $(OPENROAD) -exit -no_splash -no_init -threads 4 scripts/check_view_sdc.tcl
 
-# $(1) is the mode, $(2) the stem of the run files and $(3) that of the checks' logs.
+# $(1) is the mode, $(2) the stem of the run files and $(3) that of the
+# checks' logs.
 define constraints_view
 $(if $(value layout_view),,$(error no layout command is defined))
 FINAL_DB=$(FINAL_DB) SLOW_SPEF=$(VIEWS)/$(DESIGN)_slow.spef TYPICAL_SPEF=$(VIEWS)/$(DESIGN)_typical.spef \
@@ -729,10 +730,10 @@ $(ECO_FLOW)/9_final.gds: $(ECO_FLOW)/9_final.def flow/gds.py
 
 eco: $(ECO_FLOW)/9_final.gds
 
-# The ECO's layout in the checks above. Make takes its final files as
-# built, so that no stage of the flow runs in the ECO's folder, and the ECO
-# stage empties the checks and views that were made from an earlier layout. The start's
-# floorplan and scan chain record hold, because the ECO keeps both.
+# The ECO's layout in the checks above. Make takes its final files as built,
+# so that no stage of the flow runs in the ECO's folder, and the ECO stage
+# empties the checks and views that were made from an earlier layout. The
+# start's floorplan and scan chain record hold, because the ECO keeps both.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" \
   FLOORPLAN_START=$(FLOW)/4_pdn.def FLOORPLAN_PLACED=$(ECO_FLOW)/9_final.def \
   SCAN_REPORT=$(FLOW)/reports/scan_chains.txt $(addprefix -o ,$(ECO_OUTPUTS))
@@ -997,18 +998,18 @@ eco-capture-coverage-fault: $(ECO_FLOW)/9_final.v scripts/capture_faults.py test
 	  (tail -1 $(CAPTURE_DIR)/tied_gate.txt; echo "CAPTURE COVERAGE FAULT FAIL: the tied enable is not reported"; exit 1)
 	@echo "CAPTURE COVERAGE FAULT CAUGHT"
 
-# Capture through the gated registers in the equivalence tool. make
 # Proof of the 256x32 test gate's fail term (tests/eco/fail_term_proof.sv):
-# in functional mode and from a core reset on, the compare flag is never
-# set while the rest of the gate's enable is low, so a copy without the
-# term behaves the same. The equivalence tool compares the reset's first
-# frames too, where power-up values differ, so the proof runs in the open
-# formal tools on the controller and one wrapper of the patched copy, with
-# every other input free. In eco-fail-term-proof-fault a patch first ends
-# the controller's hold a cycle early, and the target passes only when the
-# proof fails; the harness holds one assertion, and the proof writes no
-# trace, since replaying a whole memory test takes longer than the search. Each file is named with the number of assertions that it
-# holds, which are taken out since the proof's reader does not take them.
+# in functional mode and from a core reset on, the compare flag is never set
+# while the rest of the gate's enable is low, so a copy without the term
+# behaves the same. The equivalence tool compares the reset's first frames
+# too, where power-up values differ, so the proof runs in the open formal
+# tools on the controller and one wrapper of the patched copy, with every
+# other input free. In eco-fail-term-proof-fault a patch first ends the
+# controller's hold a cycle early, and the target passes only when the proof
+# fails; the harness holds one assertion, and the proof writes no trace,
+# since replaying a whole memory test takes longer than the search. Each
+# file is named with the number of assertions that it holds, which are taken
+# out since the proof's reader does not take them.
 FAIL_TERM_FILES := ubr_pkg:0 ubr_clock_gate:0 ubr_mbist:0 ubr_sram_256x32:2
 
 define fail_term_proof
@@ -1039,6 +1040,7 @@ eco-fail-term-proof-fault: $(ECO_RTL) scripts/strip_assertions.py tests/eco/fail
 	    echo "FAIL TERM FAULT CAUGHT: tests/eco/short_hold.patch"; \
 	  else echo "FAIL TERM FAULT MISSED: exit code $$status"; exit 1; fi
 
+# Capture through the gated registers in the equivalence tool. make
 # eco-equivalence holds only scan_en low, so scan_mode is free. This run
 # gives the tool a copy of the ECO's routed netlist whose controller gate
 # has lost its scan_mode term (scan_mode and done), a change seen in scan
