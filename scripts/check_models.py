@@ -174,7 +174,8 @@ KINDS = {
     "pulse_low": "low pulse slack",
 }
 PORT_KINDS = ("input_setup", "input_hold", "output_max", "output_min")
-for point in ("sharp", "soft"):
+POINTS = ("sharp", "soft", "light")
+for point in POINTS:
     for kind in PORT_KINDS:
         KINDS[f"{kind}@{point}"] = f"{KINDS[kind]}, {point}"
 FIELDS = {"mean_arrival": 4, "period": 4, "input_setup": 4, "input_hold": 4, "output_max": 4, "output_min": 4,
@@ -306,7 +307,7 @@ def compare_corner(corner, model_path, flat_path, harness_path):
                 problem(f"{corner}: {harness_path} gives no {kind} of {clock}")
         if flat.get(("mean_arrival", "-", clock)) != harness.get(("mean_arrival", "-", clock)):
             problem(f"{corner}: the harness was not timed with the flat mean arrival of {clock}")
-    for suffix in ("", "@sharp", "@soft"):
+    for suffix in ("",) + tuple(f"@{point}" for point in POINTS):
         kinds = {row[0] for row in rows}
         if f"input_setup{suffix}" not in kinds or f"output_max{suffix}" not in kinds:
             problem(f"{corner}: no port figures{' at ' + suffix[1:] if suffix else ''}")

@@ -315,10 +315,10 @@ port_figures $out ""
 
 # The chip may drive and load the ports otherwise than the budgets assume,
 # so the port figures are written again with a strong driver and a light
-# load, and with a weak driver behind 0.1 pF of wire and a heavy load. The
-# weak driver's delay then depends on the pin capacitance that each side
-# shows. The clock ports keep their drivers, so the clock trees stay as
-# above.
+# load, with a weak driver behind 0.1 pF of wire and a heavy load, and with
+# a weak driver and 1 fF loads on no wire. The weak driver's delay then
+# depends on the pin capacitance that each side shows. The clock ports keep
+# their drivers, so the clock trees stay as above.
 set data_inputs {}
 foreach port [all_inputs] {
   if {[get_full_name $port] ni $clocks} {
@@ -328,6 +328,7 @@ foreach port [all_inputs] {
 foreach {point driver wire load} {
   sharp sg13g2_buf_16 0.0 0.005
   soft  sg13g2_buf_1  0.1 0.100
+  light sg13g2_buf_1  0.0 0.001
 } {
   set_driving_cell -lib_cell $driver -pin X $data_inputs
   set_load $wire $data_inputs
