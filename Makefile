@@ -646,7 +646,8 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
-        eco-restart-test eco-restart-fault eco-count-window-test eco-count-window-netlist eco-count-window-fault \
+        eco-restart-test eco-restart-fault \
+        eco-count-window-test eco-count-window-netlist eco-count-window-fault \
         eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
         eco-crossing-reset-stream-fault eco-crossing-reset-assert-fault eco-capture-fault \
         equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
@@ -794,6 +795,23 @@ eco-excerpts: scripts/timing_excerpt.py
 	$(PYTHON) scripts/timing_excerpt.py $(ECO)/signoff_full func '.*/A_BIST_EN' 6 runs/excerpts/eco_a_bist_en.txt \
 	  "$(EXCERPT_RUN)"
 
+# A bench run on a copy of the patched RTL that a patch damages. It passes
+# only when the bench itself reports the fault, so a copy that does not
+# build counts as a failure.
+# $(1) patch, $(2) folder of the copy and the log, $(3) simulation macro,
+# $(4) the bench's verdict name, $(5) plusargs
+define bench_fault
+rm -rf $(2)
+mkdir -p $(2)
+cp -r $(ECO)/src $(2)/src
+patch -s -p1 -d $(2)/src < $(1)
+if ( $(call $(3),$(addprefix $(2)/src/,$(RTL_FILES)),$(2),$(5)) ); then \
+  echo "$(4) FAULT MISSED: $(1)"; exit 1; fi
+grep -q "^$(4) FAIL" $(2)/simulation.log || \
+  (echo "$(4) FAULT FAIL: the run reached no verdict"; exit 1)
+@echo "$(4) FAULT CAUGHT"
+endef
+
 # Memory test restarts on the patched copy. Eighteen tests run back to
 # back, the first at the sixth edge after the core reset and the others 0
 # to 13 edges after mbist_done rises, so that a start falls on every cycle
@@ -842,12 +860,14 @@ COUNT_WINDOW_RTL  ?= $(ECO_RTL)
 COUNT_WINDOW_DIR  ?= $(ECO)/count_window
 COUNT_WINDOW_ARGS ?=
 
-eco-count-window-test: $(ECO_RTL) $(COUNT_WINDOW_RTL) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
+eco-count-window-test: $(ECO_RTL) $(COUNT_WINDOW_RTL) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tests/eco/ubr_ring_registers.svh \
+  tb/ubr_sram_models.sv
 	mkdir -p $(COUNT_WINDOW_DIR)
 	$(call count_window_simulation,$(COUNT_WINDOW_RTL),$(COUNT_WINDOW_DIR),$(COUNT_WINDOW_ARGS))
 
 # The same sweep on the ECO's routed netlist
-eco-count-window-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
+eco-count-window-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tests/eco/ubr_ring_registers.svh \
+  tb/ubr_sram_models.sv
 	mkdir -p $(ECO)/count_window_netlist
 	$(call count_window_simulation,$(ECO)/src/rtl/ubr_pkg.sv $(ECO_FLOW)/9_final.v,$(ECO)/count_window_netlist,)
 
@@ -861,18 +881,10 @@ eco-count-window-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v tests/eco/ubr_count_w
 COUNT_WINDOW_PATCH      ?= tests/eco/early_count.patch
 COUNT_WINDOW_FAULT_ARGS ?= +core_period_ns=12
 COUNT_WINDOW_FAULT_DIR := $(ECO)/count_window_fault
-COUNT_WINDOW_FAULT_RTL := $(addprefix $(COUNT_WINDOW_FAULT_DIR)/src/,$(RTL_FILES))
 
-eco-count-window-fault: $(ECO_RTL) $(COUNT_WINDOW_PATCH) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
-	rm -rf $(COUNT_WINDOW_FAULT_DIR)
-	mkdir -p $(COUNT_WINDOW_FAULT_DIR)
-	cp -r $(ECO)/src $(COUNT_WINDOW_FAULT_DIR)/src
-	patch -s -p1 -d $(COUNT_WINDOW_FAULT_DIR)/src < $(COUNT_WINDOW_PATCH)
-	if ( $(call count_window_simulation,$(COUNT_WINDOW_FAULT_RTL),$(COUNT_WINDOW_FAULT_DIR),$(COUNT_WINDOW_FAULT_ARGS)) ); then \
-	  echo "COUNT WINDOW FAULT MISSED: $(COUNT_WINDOW_PATCH)"; exit 1; fi
-	grep -q "^COUNT WINDOW FAIL" $(COUNT_WINDOW_FAULT_DIR)/simulation.log || \
-	  (echo "COUNT WINDOW FAULT FAIL: the run reached no verdict"; exit 1)
-	@echo "COUNT WINDOW FAULT CAUGHT"
+eco-count-window-fault: $(ECO_RTL) $(COUNT_WINDOW_PATCH) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tests/eco/ubr_ring_registers.svh \
+  tb/ubr_sram_models.sv
+	$(call bench_fault,$(COUNT_WINDOW_PATCH),$(COUNT_WINDOW_FAULT_DIR),count_window_simulation,COUNT WINDOW,$(COUNT_WINDOW_FAULT_ARGS))
 
 # The same run on a copy of the patched RTL in which a MBIST_CTRL request
 # that meets a running test is dropped without setting refused. A pin
@@ -881,18 +893,10 @@ eco-count-window-fault: $(ECO_RTL) $(COUNT_WINDOW_PATCH) tests/eco/ubr_count_win
 # above, it passes only when the bench itself reports the fault.
 COUNT_WINDOW_RACE_PATCH     ?= tests/eco/ring_request_ignored.patch
 COUNT_WINDOW_RACE_FAULT_DIR := $(ECO)/count_window_race_fault
-COUNT_WINDOW_RACE_FAULT_RTL := $(addprefix $(COUNT_WINDOW_RACE_FAULT_DIR)/src/,$(RTL_FILES))
 
-eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
-	rm -rf $(COUNT_WINDOW_RACE_FAULT_DIR)
-	mkdir -p $(COUNT_WINDOW_RACE_FAULT_DIR)
-	cp -r $(ECO)/src $(COUNT_WINDOW_RACE_FAULT_DIR)/src
-	patch -s -p1 -d $(COUNT_WINDOW_RACE_FAULT_DIR)/src < $(COUNT_WINDOW_RACE_PATCH)
-	if ( $(call count_window_simulation,$(COUNT_WINDOW_RACE_FAULT_RTL),$(COUNT_WINDOW_RACE_FAULT_DIR),) ); then \
-	  echo "COUNT WINDOW FAULT MISSED: $(COUNT_WINDOW_RACE_PATCH)"; exit 1; fi
-	grep -q "^COUNT WINDOW FAIL" $(COUNT_WINDOW_RACE_FAULT_DIR)/simulation.log || \
-	  (echo "COUNT WINDOW FAULT FAIL: the run reached no verdict"; exit 1)
-	@echo "COUNT WINDOW FAULT CAUGHT"
+eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr_count_window_tb.sv tests/eco/ubr_ring_frames.svh tests/eco/ubr_ring_registers.svh \
+  tb/ubr_sram_models.sv
+	$(call bench_fault,$(COUNT_WINDOW_RACE_PATCH),$(COUNT_WINDOW_RACE_FAULT_DIR),count_window_simulation,COUNT WINDOW,)
 
 # Release of the crossing reset in test mode capture, on the patched copy.
 # At 7.52 ns and at five slower core periods, six core phases each, a
@@ -919,7 +923,8 @@ eco-count-window-race-fault: $(ECO_RTL) $(COUNT_WINDOW_RACE_PATCH) tests/eco/ubr
 CROSSING_RESET_RTL   ?= $(ECO_RTL)
 CROSSING_RESET_DIR   ?= $(ECO)/crossing_reset
 CROSSING_RESET_ARGS  ?=
-CROSSING_RESET_BENCH := tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tb/ubr_sram_models.sv
+CROSSING_RESET_BENCH := tests/eco/ubr_crossing_reset_tb.sv tests/eco/ubr_ring_frames.svh tests/eco/ubr_ring_registers.svh \
+  tb/ubr_sram_models.sv
 
 eco-crossing-reset-test: $(ECO_RTL) $(CROSSING_RESET_RTL) $(CROSSING_RESET_BENCH)
 	mkdir -p $(CROSSING_RESET_DIR)
@@ -930,29 +935,14 @@ eco-crossing-reset-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v $(CROSSING_RESET_BE
 	mkdir -p $(ECO)/crossing_reset_netlist
 	$(call crossing_reset_simulation,$(ECO)/src/rtl/ubr_pkg.sv $(ECO_FLOW)/9_final.v,$(ECO)/crossing_reset_netlist,)
 
-# The same run on a copy of the patched RTL that a patch damages. It
-# passes only when the bench itself reports the fault, so a copy that does
-# not build counts as a failure.
-# $(1) patch, $(2) folder of the copy and the log
-define crossing_reset_fault
-rm -rf $(2)
-mkdir -p $(2)
-cp -r $(ECO)/src $(2)/src
-patch -s -p1 -d $(2)/src < $(1)
-if ( $(call crossing_reset_simulation,$(addprefix $(2)/src/,$(RTL_FILES)),$(2),) ); then \
-  echo "CROSSING RESET FAULT MISSED: $(1)"; exit 1; fi
-grep -q "^CROSSING RESET FAIL" $(2)/simulation.log || \
-  (echo "CROSSING RESET FAULT FAIL: the run reached no verdict"; exit 1)
-@echo "CROSSING RESET FAULT CAUGHT"
-endef
-
+# The same run on damaged copies of the patched RTL.
 # A ring node that resumes three ring edges after the flag release,
 # whatever the core clock, while the core side may still be in its
 # crossing reset
 CROSSING_RESET_PATCH ?= tests/eco/early_ring_resume.patch
 
 eco-crossing-reset-fault: $(ECO_RTL) $(CROSSING_RESET_PATCH) $(CROSSING_RESET_BENCH)
-	$(call crossing_reset_fault,$(CROSSING_RESET_PATCH),$(ECO)/crossing_reset_fault)
+	$(call bench_fault,$(CROSSING_RESET_PATCH),$(ECO)/crossing_reset_fault,crossing_reset_simulation,CROSSING RESET,)
 
 # A crossing reset that also resets the core's configuration, so a ring
 # reset alone disables a streaming engine. The idle engine's trials cannot
@@ -960,7 +950,7 @@ eco-crossing-reset-fault: $(ECO_RTL) $(CROSSING_RESET_PATCH) $(CROSSING_RESET_BE
 CROSSING_RESET_STREAM_PATCH ?= tests/eco/crossing_reset_disables.patch
 
 eco-crossing-reset-stream-fault: $(ECO_RTL) $(CROSSING_RESET_STREAM_PATCH) $(CROSSING_RESET_BENCH)
-	$(call crossing_reset_fault,$(CROSSING_RESET_STREAM_PATCH),$(ECO)/crossing_reset_stream_fault)
+	$(call bench_fault,$(CROSSING_RESET_STREAM_PATCH),$(ECO)/crossing_reset_stream_fault,crossing_reset_simulation,CROSSING RESET,)
 
 # A ring node whose hold takes effect one ring edge after the flag is seen,
 # so a frame decided at the third ring edge after a reset falls is still
@@ -969,7 +959,7 @@ eco-crossing-reset-stream-fault: $(ECO_RTL) $(CROSSING_RESET_STREAM_PATCH) $(CRO
 CROSSING_RESET_ASSERT_PATCH ?= tests/eco/late_flag_hold.patch
 
 eco-crossing-reset-assert-fault: $(ECO_RTL) $(CROSSING_RESET_ASSERT_PATCH) $(CROSSING_RESET_BENCH)
-	$(call crossing_reset_fault,$(CROSSING_RESET_ASSERT_PATCH),$(ECO)/crossing_reset_assert_fault)
+	$(call bench_fault,$(CROSSING_RESET_ASSERT_PATCH),$(ECO)/crossing_reset_assert_fault,crossing_reset_simulation,CROSSING RESET,)
 
 # Stuck-at faults in the enables of the ECO's clock gates, tested by one
 # scan capture cycle of random patterns with scan_mode high and scan_en

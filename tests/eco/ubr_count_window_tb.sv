@@ -32,25 +32,7 @@ module ubr_count_window_tb;
   localparam int RESET_CYCLES      = 10;
   localparam int RING_RESET_CYCLES = 4;
 
-  // Register addresses
-  localparam logic [11:0] ADDR_STATUS       = 12'h001;
-  localparam logic [11:0] ADDR_ERROR        = 12'h002;
-  localparam logic [11:0] ADDR_MBIST_STATUS = 12'h00C;
-  localparam logic [11:0] ADDR_MBIST_CTRL   = 12'h00E;
-  localparam logic [11:0] ADDR_NCO          = 12'h100;
-
-  // STATUS, ERROR and MBIST_STATUS bits
-  localparam int STATUS_READY   = 0;
-  localparam int STATUS_ENABLED = 1;
-  localparam int STATUS_DRAINED = 2;
-  localparam int STATUS_FADE    = 3;
-  localparam int STATUS_BUSY    = 6;
-  localparam int STATUS_TEST    = 7;
-  localparam int ERROR_REFUSED  = 0;
-  localparam int ERROR_DROPPED  = 1;
-  localparam int TEST_RUNNING   = 0;
-  localparam int TEST_DONE      = 1;
-  localparam int TEST_REFUSED   = 3;
+  `include "ubr_ring_registers.svh"
 
   // Frames behind the start, back to back: W is a NCO table write, R a
   // STATUS read. They span 40 ring cycles, so ten status copies or more.
@@ -75,7 +57,6 @@ module ubr_count_window_tb;
   localparam int DONE_LAST  = 7957;
   localparam int DONE_HELD  = 40;
 
-  localparam logic [11:0] ADDR_ERR_CLEAR = 12'h003;
 
   real timeout_ns;
 
