@@ -646,7 +646,7 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
-        eco-restart-test eco-restart-fault \
+        eco-restart-test eco-restart-netlist eco-restart-fault \
         eco-count-window-test eco-count-window-netlist eco-count-window-fault \
         eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
         eco-crossing-reset-stream-fault eco-crossing-reset-assert-fault eco-capture-fault \
@@ -815,36 +815,37 @@ endef
 # Memory test restarts on the patched copy. Eighteen tests run back to
 # back, the first at the sixth edge after the core reset and the others 0
 # to 13 edges after mbist_done rises, so that a start falls on every cycle
-# after the test's gates close. Ten of them carry one stuck-at fault, in
+# after the test's gates close. The last three start with mbist_start high
+# for one edge only, and the last one meets a second request at its last
+# edge, which must be refused. Ten of them carry one stuck-at fault, in
 # every memory at least once. Four of these faults fail the last read of
 # their test and precede a clean test, so that a compare flag left set
-# fails the next test. RESTART_RTL takes other design files, package
-# first, such as the frozen RTL.
+# fails the next test. Every test must select each memory once, make the
+# sequence's 7,936 accesses and leave no access next to a change of the
+# selection. A table word to every memory, a refused request while
+# enabled, a start over the ring and a core reset follow. RESTART_RTL
+# takes other design files, package first, such as the frozen RTL.
 RESTART_RTL    ?= $(ECO_RTL)
 RESTART_DIR    ?= $(ECO)/restart
 RESTART_FAULTS := 3:0:sa1:255:2,5:1:sa0:128:30,7:2:sa1:17:3,8:3:sa0:64:17,10:4:sa1:255:30,12:5:sa0:255:13,14:0:sa0:3:5,15:1:sa0:255:17,17:2:sa0:77:8,18:5:sa1:200:9
+RESTART_BENCH  := tests/eco/ubr_gate_restart_tb.sv tests/eco/ubr_ring_frames.svh tests/eco/ubr_ring_registers.svh \
+  tb/ubr_sram_models.sv
 
-eco-restart-test: $(ECO_RTL) $(RESTART_RTL) tests/eco/ubr_gate_restart_tb.sv tb/ubr_sram_models.sv
+eco-restart-test: $(ECO_RTL) $(RESTART_RTL) $(RESTART_BENCH)
 	mkdir -p $(RESTART_DIR)
 	$(call restart_simulation,$(RESTART_RTL),$(RESTART_DIR))
 
-# The same run on a copy of the patched RTL that RESTART_PATCH damages. It
-# passes only when the bench itself reports the fault, so a copy that does
-# not build counts as a failure.
-RESTART_PATCH     ?= tests/eco/late_request_gate.patch
-RESTART_FAULT_DIR := $(ECO)/restart_fault
-RESTART_FAULT_RTL := $(addprefix $(RESTART_FAULT_DIR)/src/,$(RTL_FILES))
+# The same run on the ECO's routed netlist
+eco-restart-netlist: $(ECO_RTL) $(ECO_FLOW)/9_final.v $(RESTART_BENCH)
+	mkdir -p $(ECO)/restart_netlist
+	$(call restart_simulation,$(ECO)/src/rtl/ubr_pkg.sv $(ECO_FLOW)/9_final.v,$(ECO)/restart_netlist)
 
-eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) tests/eco/ubr_gate_restart_tb.sv tb/ubr_sram_models.sv
-	rm -rf $(RESTART_FAULT_DIR)
-	mkdir -p $(RESTART_FAULT_DIR)
-	cp -r $(ECO)/src $(RESTART_FAULT_DIR)/src
-	patch -s -p1 -d $(RESTART_FAULT_DIR)/src < $(RESTART_PATCH)
-	if ( $(call restart_simulation,$(RESTART_FAULT_RTL),$(RESTART_FAULT_DIR)) ); then \
-	  echo "RESTART FAULT MISSED: $(RESTART_PATCH)"; exit 1; fi
-	grep -q "^RESTART FAIL" $(RESTART_FAULT_DIR)/simulation.log || \
-	  (echo "RESTART FAULT FAIL: the run reached no verdict"; exit 1)
-	@echo "RESTART FAULT CAUGHT"
+# The same run on damaged copies of the patched RTL.
+# A controller gate without the start term, which misses every start
+RESTART_PATCH ?= tests/eco/late_request_gate.patch
+
+eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) $(RESTART_BENCH)
+	$(call bench_fault,$(RESTART_PATCH),$(ECO)/restart_fault,restart_simulation,RESTART,)
 
 # Memory test starts over the ring on the patched copy. Each of 188 trials
 # resets both domains, writes MBIST_CTRL at one of 47 core clock phases and
