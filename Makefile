@@ -646,7 +646,7 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
 # the copy, and changes the start database by script. Its layout then takes
 # the same checks and views in a build folder of its own.
 .PHONY: eco eco-rtl eco-synth eco-equivalence equivalence-final eco-checks eco-views eco-signoff eco-excerpts eco-file \
-        eco-restart-test eco-restart-netlist eco-restart-fault \
+        eco-restart-test eco-restart-netlist eco-restart-fault eco-restart-late-fault eco-restart-pulse-fault \
         eco-count-window-test eco-count-window-netlist eco-count-window-fault \
         eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
         eco-crossing-reset-stream-fault eco-crossing-reset-assert-fault eco-capture-fault \
@@ -846,6 +846,22 @@ RESTART_PATCH ?= tests/eco/late_request_gate.patch
 
 eco-restart-fault: $(ECO_RTL) $(RESTART_PATCH) $(RESTART_BENCH)
 	$(call bench_fault,$(RESTART_PATCH),$(ECO)/restart_fault,restart_simulation,RESTART,)
+
+# A results clear that takes the broadcast hold flag for a running test.
+# The flag falls two edges before done rises, so a request at the test's
+# last edge clears the results as if no test ran, and that test never
+# shows done. Every other start is unchanged.
+RESTART_LATE_PATCH ?= tests/eco/held_clear.patch
+
+eco-restart-late-fault: $(ECO_RTL) $(RESTART_LATE_PATCH) $(RESTART_BENCH)
+	$(call bench_fault,$(RESTART_LATE_PATCH),$(ECO)/restart_late_fault,restart_simulation,RESTART,)
+
+# A controller gate opened by the start pin's level instead of the
+# request, so a start with the pin high for one edge only is missed
+RESTART_PULSE_PATCH ?= tests/eco/pin_level_gate.patch
+
+eco-restart-pulse-fault: $(ECO_RTL) $(RESTART_PULSE_PATCH) $(RESTART_BENCH)
+	$(call bench_fault,$(RESTART_PULSE_PATCH),$(ECO)/restart_pulse_fault,restart_simulation,RESTART,)
 
 # Memory test starts over the ring on the patched copy. Each of 188 trials
 # resets both domains, writes MBIST_CTRL at one of 47 core clock phases and
