@@ -650,7 +650,7 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
         eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
         eco-crossing-reset-stream-fault eco-crossing-reset-assert-fault eco-capture-fault \
         equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
-        eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault
+        eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault eco-capture-equivalence
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -1066,6 +1066,47 @@ eco-capture-fault: $(ECO_FLOW)/9_final.v $(ECO_FLOW)/1_synth.v $(ECO_RTL) tests/
 	grep "^EQUIVALENCE FAIL: .* differs from the RTL at" $(CAPTURE_FAULT_DIR)/equivalence.txt || \
 	  (tail -3 $(CAPTURE_FAULT_DIR)/equivalence.txt; echo "CAPTURE FAULT FAIL: the run reached no verdict"; exit 1)
 	@echo "CAPTURE FAULT CAUGHT"
+
+# Capture through the ECO's gates, register by register, in the open
+# formal tools. Every register output is a cut point shared by the
+# registers of the same name in the patched RTL and the routed netlist, and
+# every memory output one shared by the macros of the same name. With
+# scan_en at 0 and scan_mode free, the next state of every register of the
+# controller and the six memory wrappers, the GATE and SCE pins of their 19
+# clock gates and their macros' inputs must then be equal for every input.
+# A gated register's next state is "GATE | SCE ? D : Q" of the gate that
+# clocks it, found through the clock tree on each side. That is the
+# latch-and-AND of the gate's Liberty state table seen at the rising edge,
+# and holds while the enable meets the gate's setup and hold, which
+# sign-off timing checks. Registers of other units in the cone, the MAC's
+# tags among them, are cut points too, so no multiplier is in the proof.
+# A value that the RTL leaves undefined is a free input, which only makes
+# the proof stricter.
+CAPTURE_EQUIV_DIR   := $(ECO)/capture_equivalence
+CAPTURE_EQUIV_UNITS := u_mbist u_nco_table u_coef_b0_lo u_coef_b0_hi u_coef_b1_lo u_coef_b1_hi u_ramp
+CAPTURE_EQUIV_FILES := tests/eco/capture_design.tcl scripts/cut_point_equivalence.py
+
+# Flat JSON of a design: $(1) reference or netlist, $(2) its sources, $(3) the JSON
+define capture_design
+CAPTURE_SIDE=$(1) SOURCES="$(2)" CAPTURE_JSON=$(3) TOP=$(DESIGN) CELL_LIBERTY=$(firstword $(SLOW_LIBS)) \
+  MACRO_LIBERTY="$(wordlist 2,$(words $(SLOW_LIBS)),$(SLOW_LIBS))" \
+  timeout 600 yosys -q -l $(3:.json=.log) -c tests/eco/capture_design.tcl > /dev/null || \
+  (tail -5 $(3:.json=.log); echo "CAPTURE EQUIVALENCE FAIL: $(1) not read"; exit 1)
+endef
+
+# The proof of netlist JSON $(1) in folder $(2), whose report is $(2)/report.txt
+CAPTURE_EQUIV = $(PYTHON) scripts/cut_point_equivalence.py $(CAPTURE_EQUIV_DIR)/reference.json $(1) $(2)/proof \
+  --top $(DESIGN) $(addprefix --scope ,$(CAPTURE_EQUIV_UNITS)) --constant scan_en=0 \
+  --gate-type sg13g2_slgcp_1 --gates 19 --timeout 300 > $(2)/report.txt 2>&1
+
+$(CAPTURE_EQUIV_DIR)/reference.json: $(ECO_RTL) tests/eco/capture_design.tcl
+	mkdir -p $(CAPTURE_EQUIV_DIR)
+	$(call capture_design,reference,$(ECO_RTL),$@)
+
+eco-capture-equivalence: $(ECO_FLOW)/9_final.v $(CAPTURE_EQUIV_DIR)/reference.json $(CAPTURE_EQUIV_FILES)
+	$(call capture_design,netlist,$<,$(CAPTURE_EQUIV_DIR)/netlist.json)
+	status=0; $(call CAPTURE_EQUIV,$(CAPTURE_EQUIV_DIR)/netlist.json,$(CAPTURE_EQUIV_DIR)) || status=1; \
+	  cat $(CAPTURE_EQUIV_DIR)/report.txt; exit $$status
 
 # Equivalence of any netlist, named in EQUIV_NETLIST, with the RTL
 EQUIV_NETLIST ?=
