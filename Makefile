@@ -650,7 +650,8 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
         eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
         eco-crossing-reset-stream-fault eco-crossing-reset-assert-fault eco-capture-fault \
         equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
-        eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault eco-capture-equivalence
+        eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault eco-capture-equivalence \
+        eco-capture-equivalence-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -1050,15 +1051,21 @@ CAPTURE_FAULT_DIR  := $(ECO)/capture_fault
 CAPTURE_FAULT_CELL ?= eco_26797
 CAPTURE_FAULT_PIN  ?= A1
 
+# A copy of the ECO's routed netlist in folder $(1) without the controller
+# gate's scan_mode term, for this target and eco-capture-equivalence-fault
+define capture_fault_netlist
+rm -rf $(1)
+mkdir -p $(1)
+cp $(ECO_FLOW)/9_final.v $(1)/9_final.v
+grep -q "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) (.$(CAPTURE_FAULT_PIN)(eco_.*_)," $(1)/9_final.v || \
+  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) is not the gate's scan_mode term"; exit 1)
+grep -A1 "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) " $(1)/9_final.v | grep -q 'u_mbist.done ' || \
+  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) does not read u_mbist.done"; exit 1)
+$(PYTHON) tests/faults/damage.py tie-pin $(1)/9_final.v $(CAPTURE_FAULT_CELL) $(CAPTURE_FAULT_PIN) 0
+endef
+
 eco-capture-fault: $(ECO_FLOW)/9_final.v $(ECO_FLOW)/1_synth.v $(ECO_RTL) tests/faults/damage.py
-	rm -rf $(CAPTURE_FAULT_DIR)
-	mkdir -p $(CAPTURE_FAULT_DIR)
-	cp $(ECO_FLOW)/9_final.v $(CAPTURE_FAULT_DIR)/9_final.v
-	grep -q "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) (.$(CAPTURE_FAULT_PIN)(eco_.*_)," $(CAPTURE_FAULT_DIR)/9_final.v || \
-	  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) is not the gate's scan_mode term"; exit 1)
-	grep -A1 "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) " $(CAPTURE_FAULT_DIR)/9_final.v | grep -q 'u_mbist.done ' || \
-	  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) does not read u_mbist.done"; exit 1)
-	$(PYTHON) tests/faults/damage.py tie-pin $(CAPTURE_FAULT_DIR)/9_final.v $(CAPTURE_FAULT_CELL) $(CAPTURE_FAULT_PIN) 0
+	$(call capture_fault_netlist,$(CAPTURE_FAULT_DIR))
 	if $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" EQUIV_DIR=$(CAPTURE_FAULT_DIR)/equivalence \
 	    EQUIV_NETLIST=$(CAPTURE_FAULT_DIR)/9_final.v -o $(ECO_FLOW)/1_synth.v \
 	    equivalence-netlist > $(CAPTURE_FAULT_DIR)/equivalence.txt 2>&1; then \
@@ -1107,6 +1114,22 @@ eco-capture-equivalence: $(ECO_FLOW)/9_final.v $(CAPTURE_EQUIV_DIR)/reference.js
 	$(call capture_design,netlist,$<,$(CAPTURE_EQUIV_DIR)/netlist.json)
 	status=0; $(call CAPTURE_EQUIV,$(CAPTURE_EQUIV_DIR)/netlist.json,$(CAPTURE_EQUIV_DIR)) || status=1; \
 	  cat $(CAPTURE_EQUIV_DIR)/report.txt; exit $$status
+
+# The same proof on the netlist of eco-capture-fault, which passes only
+# when a compare point of the controller differs
+CAPTURE_EQUIV_FAULT_DIR := $(ECO)/capture_equivalence_fault
+
+eco-capture-equivalence-fault: $(ECO_FLOW)/9_final.v $(CAPTURE_EQUIV_DIR)/reference.json $(CAPTURE_EQUIV_FILES) \
+    tests/faults/damage.py
+	$(call capture_fault_netlist,$(CAPTURE_EQUIV_FAULT_DIR))
+	$(call capture_design,netlist,$(CAPTURE_EQUIV_FAULT_DIR)/9_final.v,$(CAPTURE_EQUIV_FAULT_DIR)/netlist.json)
+	if $(call CAPTURE_EQUIV,$(CAPTURE_EQUIV_FAULT_DIR)/netlist.json,$(CAPTURE_EQUIV_FAULT_DIR)); then \
+	  tail -1 $(CAPTURE_EQUIV_FAULT_DIR)/report.txt; echo "CAPTURE EQUIVALENCE FAULT MISSED"; exit 1; fi
+	grep "^differs: .*u_mbist\.\|^first difference: .*u_mbist\." $(CAPTURE_EQUIV_FAULT_DIR)/report.txt || \
+	  (tail -3 $(CAPTURE_EQUIV_FAULT_DIR)/report.txt; \
+	   echo "CAPTURE EQUIVALENCE FAULT FAIL: no compare point of the controller differs"; exit 1)
+	tail -1 $(CAPTURE_EQUIV_FAULT_DIR)/report.txt
+	@echo "CAPTURE EQUIVALENCE FAULT CAUGHT"
 
 # Equivalence of any netlist, named in EQUIV_NETLIST, with the RTL
 EQUIV_NETLIST ?=
