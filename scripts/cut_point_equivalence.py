@@ -322,7 +322,15 @@ def flop_clock(side, flop, gate_output):
     root = side.clock_root(flop["clock"], gate_output)
     if root is None:
         return None
-    return (root[0], flop["rising"] != root[1])
+    return (root[0], "rising" if flop["rising"] != root[1] else "falling")
+
+
+def clock_text(clock):
+    if clock is None:
+        return "no clock"
+    if clock[1] in ("rising", "falling"):
+        return f"the {clock[1]} edge of {clock[0]}"
+    return f"{clock[0]}, inverted" if clock[1] else clock[0]
 
 
 def build(gold, gate, options):
@@ -384,8 +392,8 @@ def build(gold, gate, options):
         if None in clocks.values():
             report["left out"].append(f"register {label}: clock does not reach a port or a clock gate")
         elif clocks["gold"] != clocks["gate"]:
-            report["clock"].append(f"register {label}: clocked by {clocks['gold']} in the reference "
-                                   f"and by {clocks['gate']} in the netlist")
+            report["clock"].append(f"register {label}: clocked by {clock_text(clocks['gold'])} in the reference "
+                                   f"and by {clock_text(clocks['gate'])} in the netlist")
         report["points"]["register"] += 1
 
     # Clock gates
@@ -402,7 +410,8 @@ def build(gold, gate, options):
         if roots[0] is None or not roots[0][0].startswith("port "):
             report["left out"].append(f"clock gate {name}: its clock comes from no port, which this check does not model")
         elif roots[0] != roots[1]:
-            report["clock"].append(f"clock gate {name}: clock {roots[0]} in the reference and {roots[1]} in the netlist")
+            report["clock"].append(f"clock gate {name}: clocked by {clock_text(roots[0])} in the reference "
+                                   f"and by {clock_text(roots[1])} in the netlist")
         for pin in options.gate_enables:
             for side in (gold, gate):
                 models[side.tag].outputs[f"pin:{name}/{pin}"] = models[side.tag].source(
@@ -441,8 +450,8 @@ def build(gold, gate, options):
                      for side, bits in ((gold, gold_bits), (gate, gate_bits))]
             if len(gold_bits) == 1 and (roots[0] or roots[1]):
                 if roots[0] != roots[1]:
-                    report["clock"].append(f"black box pin {name}/{pin}: clock {roots[0]} in the "
-                                           f"reference and {roots[1]} in the netlist")
+                    report["clock"].append(f"black box pin {name}/{pin}: {clock_text(roots[0])} in the "
+                                           f"reference and {clock_text(roots[1])} in the netlist")
                 continue
             for index in range(len(gold_bits)):
                 for side, bits in (("gold", gold_bits), ("gate", gate_bits)):
