@@ -487,6 +487,7 @@ equiv_status
 SOLVE = "sat -set-def-inputs -prove {signal} {value} -show-outputs -timeout {timeout}\n"
 PROVED = "SAT proof finished - no model found: SUCCESS!"
 FOUND = "SAT proof finished - model found: FAIL!"
+TIMEOUT = "Interrupted SAT solver: TIMEOUT!"
 
 
 def run_yosys(folder, name, script, timeout):
@@ -514,7 +515,7 @@ def prove(models, folder, timeout):
 
     log = run_yosys(folder, "miter", MITER + SOLVE.format(signal="trigger", value=0, timeout=timeout),
                     timeout + 300)
-    if PROVED in log:
+    if PROVED in log and TIMEOUT not in log:
         return dict(proved=points, differ=[], first=[], undecided=[])
     if FOUND not in log:
         return dict(proved=[], differ=[], first=[], undecided=points)
@@ -529,11 +530,11 @@ def prove(models, folder, timeout):
     script = MITER + "".join(SOLVE.format(signal=port("cmp_" + name), value=1, timeout=timeout)
                              for name in unproven)
     log = run_yosys(folder, "first", script, timeout * (len(unproven) + 1) + 300)
-    verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)!", log)
-    if len(verdicts) != len(unproven):
-        verdicts += ["none"] * (len(unproven) - len(verdicts))
-    first = [name for name, verdict in zip(unproven, verdicts) if verdict.startswith("model")]
-    undecided = [name for name, verdict in zip(unproven, verdicts) if not verdict.startswith("model")]
+    # One section of the log for each solver call, in the order of the points
+    sections = log.split("Executing SAT pass")[1:]
+    sections += [""] * (len(unproven) - len(sections))
+    first = [name for name, text in zip(unproven, sections) if FOUND in text and TIMEOUT not in text]
+    undecided = [name for name in unproven if name not in first]
     proved = [name for name in points if name not in unproven]
     return dict(proved=proved, differ=differ, first=first, undecided=undecided)
 
