@@ -652,7 +652,8 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
         eco-count-window-race-fault eco-crossing-reset-test eco-crossing-reset-netlist eco-crossing-reset-fault \
         eco-crossing-reset-stream-fault eco-crossing-reset-assert-fault eco-capture-fault \
         equivalence-netlist eco-capture-coverage eco-capture-coverage-fault \
-        eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault
+        eco-choices-split eco-fail-term-proof eco-fail-term-proof-fault eco-capture-equivalence \
+        eco-capture-equivalence-fault
 
 ECO         := $(BUILD)/eco
 ECO_FLOW    := $(ECO)/flow
@@ -780,6 +781,7 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 	$(ECO_MAKE) -k checks report-test-inputs || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-capture-coverage || status=1; \
+	$(MAKE) --no-print-directory eco-capture-equivalence eco-capture-equivalence-fault || status=1; \
 	$(MAKE) --no-print-directory eco-count-window-test eco-count-window-netlist || status=1; \
 	$(MAKE) --no-print-directory eco-crossing-reset-test eco-crossing-reset-netlist || status=1; \
 	exit $$status
@@ -1059,15 +1061,21 @@ CAPTURE_FAULT_DIR  := $(ECO)/capture_fault
 CAPTURE_FAULT_CELL ?= eco_26797
 CAPTURE_FAULT_PIN  ?= A1
 
+# A copy of the ECO's routed netlist in folder $(1) without the controller
+# gate's scan_mode term, for this target and eco-capture-equivalence-fault
+define capture_fault_netlist
+rm -rf $(1)
+mkdir -p $(1)
+cp $(ECO_FLOW)/9_final.v $(1)/9_final.v
+grep -q "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) (.$(CAPTURE_FAULT_PIN)(eco_.*_)," $(1)/9_final.v || \
+  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) is not the gate's scan_mode term"; exit 1)
+grep -A1 "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) " $(1)/9_final.v | grep -q 'u_mbist.done ' || \
+  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) does not read u_mbist.done"; exit 1)
+$(PYTHON) tests/faults/damage.py tie-pin $(1)/9_final.v $(CAPTURE_FAULT_CELL) $(CAPTURE_FAULT_PIN) 0
+endef
+
 eco-capture-fault: $(ECO_FLOW)/9_final.v $(ECO_FLOW)/1_synth.v $(ECO_RTL) tests/faults/damage.py
-	rm -rf $(CAPTURE_FAULT_DIR)
-	mkdir -p $(CAPTURE_FAULT_DIR)
-	cp $(ECO_FLOW)/9_final.v $(CAPTURE_FAULT_DIR)/9_final.v
-	grep -q "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) (.$(CAPTURE_FAULT_PIN)(eco_.*_)," $(CAPTURE_FAULT_DIR)/9_final.v || \
-	  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) is not the gate's scan_mode term"; exit 1)
-	grep -A1 "sg13g2_a21oi_1 $(CAPTURE_FAULT_CELL) " $(CAPTURE_FAULT_DIR)/9_final.v | grep -q 'u_mbist.done ' || \
-	  (echo "CAPTURE FAULT FAIL: $(CAPTURE_FAULT_CELL) does not read u_mbist.done"; exit 1)
-	$(PYTHON) tests/faults/damage.py tie-pin $(CAPTURE_FAULT_DIR)/9_final.v $(CAPTURE_FAULT_CELL) $(CAPTURE_FAULT_PIN) 0
+	$(call capture_fault_netlist,$(CAPTURE_FAULT_DIR))
 	if $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) RTL_FILES="$(ECO_RTL)" EQUIV_DIR=$(CAPTURE_FAULT_DIR)/equivalence \
 	    EQUIV_NETLIST=$(CAPTURE_FAULT_DIR)/9_final.v -o $(ECO_FLOW)/1_synth.v \
 	    equivalence-netlist > $(CAPTURE_FAULT_DIR)/equivalence.txt 2>&1; then \
@@ -1075,6 +1083,63 @@ eco-capture-fault: $(ECO_FLOW)/9_final.v $(ECO_FLOW)/1_synth.v $(ECO_RTL) tests/
 	grep "^EQUIVALENCE FAIL: .* differs from the RTL at" $(CAPTURE_FAULT_DIR)/equivalence.txt || \
 	  (tail -3 $(CAPTURE_FAULT_DIR)/equivalence.txt; echo "CAPTURE FAULT FAIL: the run reached no verdict"; exit 1)
 	@echo "CAPTURE FAULT CAUGHT"
+
+# Capture through the ECO's gates, register by register, in the open
+# formal tools. Every register output is a cut point shared by the
+# registers of the same name in the patched RTL and the routed netlist, and
+# every memory output one shared by the macros of the same name. With
+# scan_en at 0 and scan_mode free, the next state of every register of the
+# controller and the six memory wrappers, the GATE and SCE pins of their 19
+# clock gates and their macros' inputs must then be equal for every input.
+# A gated register's next state is "GATE | SCE ? D : Q" of the gate that
+# clocks it, found through the clock tree on each side. That is the
+# latch-and-AND of the gate's Liberty state table seen at the rising edge,
+# and holds while the enable meets the gate's setup and hold, which
+# sign-off timing checks. Registers of other units in the cone, the MAC's
+# tags among them, are cut points too, so no multiplier is in the proof.
+# A value that the RTL leaves undefined is a free input, which only makes
+# the proof stricter.
+CAPTURE_EQUIV_DIR   := $(ECO)/capture_equivalence
+CAPTURE_EQUIV_UNITS := u_mbist u_nco_table u_coef_b0_lo u_coef_b0_hi u_coef_b1_lo u_coef_b1_hi u_ramp
+CAPTURE_EQUIV_FILES := tests/eco/capture_design.tcl scripts/cut_point_equivalence.py
+
+# Flat JSON of a design: $(1) reference or netlist, $(2) its sources, $(3) the JSON
+define capture_design
+CAPTURE_SIDE=$(1) SOURCES="$(2)" CAPTURE_JSON=$(3) TOP=$(DESIGN) CELL_LIBERTY=$(firstword $(SLOW_LIBS)) \
+  MACRO_LIBERTY="$(wordlist 2,$(words $(SLOW_LIBS)),$(SLOW_LIBS))" \
+  timeout 600 yosys -q -l $(3:.json=.log) -c tests/eco/capture_design.tcl > /dev/null || \
+  (tail -5 $(3:.json=.log); echo "CAPTURE EQUIVALENCE FAIL: $(1) not read"; exit 1)
+endef
+
+# The proof of netlist JSON $(1) in folder $(2), whose report is $(2)/report.txt
+CAPTURE_EQUIV = $(PYTHON) scripts/cut_point_equivalence.py $(CAPTURE_EQUIV_DIR)/reference.json $(1) $(2)/proof \
+  --top $(DESIGN) $(addprefix --scope ,$(CAPTURE_EQUIV_UNITS)) --constant scan_en=0 \
+  --gate-type sg13g2_slgcp_1 --gates 19 --timeout 300 > $(2)/report.txt 2>&1
+
+$(CAPTURE_EQUIV_DIR)/reference.json: $(ECO_RTL) tests/eco/capture_design.tcl
+	mkdir -p $(CAPTURE_EQUIV_DIR)
+	$(call capture_design,reference,$(ECO_RTL),$@)
+
+eco-capture-equivalence: $(ECO_FLOW)/9_final.v $(CAPTURE_EQUIV_DIR)/reference.json $(CAPTURE_EQUIV_FILES)
+	$(call capture_design,netlist,$<,$(CAPTURE_EQUIV_DIR)/netlist.json)
+	status=0; $(call CAPTURE_EQUIV,$(CAPTURE_EQUIV_DIR)/netlist.json,$(CAPTURE_EQUIV_DIR)) || status=1; \
+	  cat $(CAPTURE_EQUIV_DIR)/report.txt; exit $$status
+
+# The same proof on the netlist of eco-capture-fault, which passes only
+# when a compare point of the controller differs
+CAPTURE_EQUIV_FAULT_DIR := $(ECO)/capture_equivalence_fault
+
+eco-capture-equivalence-fault: $(ECO_FLOW)/9_final.v $(CAPTURE_EQUIV_DIR)/reference.json $(CAPTURE_EQUIV_FILES) \
+    tests/faults/damage.py
+	$(call capture_fault_netlist,$(CAPTURE_EQUIV_FAULT_DIR))
+	$(call capture_design,netlist,$(CAPTURE_EQUIV_FAULT_DIR)/9_final.v,$(CAPTURE_EQUIV_FAULT_DIR)/netlist.json)
+	if $(call CAPTURE_EQUIV,$(CAPTURE_EQUIV_FAULT_DIR)/netlist.json,$(CAPTURE_EQUIV_FAULT_DIR)); then \
+	  tail -1 $(CAPTURE_EQUIV_FAULT_DIR)/report.txt; echo "CAPTURE EQUIVALENCE FAULT MISSED"; exit 1; fi
+	grep "^differs: .*u_mbist\.\|^first difference: .*u_mbist\." $(CAPTURE_EQUIV_FAULT_DIR)/report.txt || \
+	  (tail -3 $(CAPTURE_EQUIV_FAULT_DIR)/report.txt; \
+	   echo "CAPTURE EQUIVALENCE FAULT FAIL: no compare point of the controller differs"; exit 1)
+	tail -1 $(CAPTURE_EQUIV_FAULT_DIR)/report.txt
+	@echo "CAPTURE EQUIVALENCE FAULT CAUGHT"
 
 # Equivalence of any netlist, named in EQUIV_NETLIST, with the RTL
 EQUIV_NETLIST ?=
