@@ -782,6 +782,7 @@ eco-signoff: $(ECO_OUTPUTS) $(ECO)/views/SHA256SUMS
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-capture-coverage || status=1; \
 	$(MAKE) --no-print-directory eco-capture-equivalence eco-capture-equivalence-fault || status=1; \
+	$(MAKE) --no-print-directory eco-restart-test eco-restart-netlist || status=1; \
 	$(MAKE) --no-print-directory eco-count-window-test eco-count-window-netlist || status=1; \
 	$(MAKE) --no-print-directory eco-crossing-reset-test eco-crossing-reset-netlist || status=1; \
 	exit $$status
