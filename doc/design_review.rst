@@ -490,8 +490,9 @@ All are listed in the table below.
        simulates one capture cycle of random patterns with every stuck-at
        fault of the 19 gates' enables, and every fault of the test gates'
        enables but those on ``scan_mode`` and the bypassed reset stage is
-       detected. The memory test has no check that each memory was
-       selected (open item).
+       detected. ``make eco-restart-test`` checks in simulation that every
+       test selects each memory once with all of its accesses. The memory
+       test itself has no check that each memory was selected (open item).
    * - G2
      - The trees below the new gates were routed as leaf nets, on Metal1 to
        Metal3 at single width, against the trunk rule (plan 5.2).
@@ -520,10 +521,13 @@ All are listed in the table below.
      - ``make eco-restart-test`` (``tests/eco/ubr_gate_restart_tb.sv``):
        eighteen tests on the patched RTL, started 0 to 13 cycles after
        ``mbist_done`` rises, gap 0 on the first cycle after the gates
-       close, with ten planted faults. A copy without ``request`` in the
-       controller gate's enable fails it (``make eco-restart-fault``), but
-       that copy fails every start, so no fault that breaks only the first
-       cycle after closing was seen caught.
+       close, with ten planted faults, pulsed starts and a request at a
+       test's last edge. Three bad copies of the controller fail it
+       (``make eco-restart-fault``, ``eco-restart-late-fault``,
+       ``eco-restart-pulse-fault``). Of 17 copies of the gates' enables
+       none breaks only the first cycles after closing, since the
+       registers behind a closed gate hold, so no such fault was seen
+       caught.
    * - G5
      - Scan shift and capture through every gated register, with the
        chains unchanged.
@@ -536,7 +540,9 @@ All are listed in the table below.
        stuck-at faults and proves the other 16 untestable in capture
        (``scan_mode``, the table write term of the address and data gates,
        and the bypassed reset stage). The equivalence run does not show
-       capture (``make eco-capture-fault`` ends without an answer).
+       capture (``make eco-capture-fault`` ends without an answer), and
+       ``make eco-capture-equivalence`` proves capture through the gates
+       register by register in its place, failing on that copy.
    * - G6
      - A core reset and a rise of ``scan_mode`` during a test.
      - high

@@ -76,9 +76,11 @@ report contains them.
 
 From run 74 on the check also times every port with a strong driver
 (``sg13g2_buf_16``) and 5 fF loads, and with a weak driver
-(``sg13g2_buf_1``) behind 0.1 pF of wire and 0.1 pF loads. No functional
-or shift model figure was better than flat timing by more than 5 ps on
-either layout (``runs/27_model_points_and_shift.rst``). The shift models'
+(``sg13g2_buf_1``) behind 0.1 pF of wire and 0.1 pF loads, and from run
+86 on with the weak driver on no wire and 1 fF loads. No functional or
+shift model figure was better than flat timing by more than 5 ps on
+either layout (``runs/27_model_points_and_shift.rst``,
+``runs/28_capture_and_restart.rst``). The shift models'
 hold and removal checks carry a margin of 50 ps, because ``scan_en``
 reaches its buffer tree over 0.15 pF of wire that the model shows as a
 lumped pin capacitance. The setup checks of ``scan_en`` and both resets in
@@ -439,9 +441,9 @@ The open items of the block at release are listed below, each with its
 reason.
 
 1. The timing models are held to flat timing at each port's worst path,
-   at three drive points and in each clock's minimum pulse width. Loads
-   below 5 fF and drivers weaker than ``sg13g2_buf_1`` behind 0.1 pF are
-   not compared. The shift models' 50 ps hold margin rests on the largest
+   at four drive points and in each clock's minimum pulse width. Drivers
+   weaker than ``sg13g2_buf_1`` behind 0.1 pF are not compared, and the
+   models' input ``max_transition`` of 0.85 to 1.0 ns bounds them. The shift models' 50 ps hold margin rests on the largest
    error measured on the two layouts, not on a bound, and capture has no
    model of its own (section 1).
 2. The IR drop was computed with ideal supplies at the block's pins. The

@@ -82,3 +82,8 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 81,27_model_points_and_shift.rst,views,resolved constraints compared port by port: 250 slacks per mode within 5 ps on both layouts after the check reads its parasitics again; a copy with scan inputs at 17 ns passes the worst-slack comparison and fails 11 ports,not timed,not timed,not timed,not run,not run,not counted,not counted
 82,27_model_points_and_shift.rst,release,make release at ccc21bc: release 1.1 SIGNOFF PASS (14 faults caught); ECO SIGNOFF FAIL on equiv alone (104 registers undecided; 795 s); 13 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS; figures equal to run 71,0.925,0.000,0.043,0,0,35750,595051
 83,27_model_points_and_shift.rst,ci,bash .ci/run in a clean clone of ccc21bc: 8 passed; 0 failed (643 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+84,28_capture_and_restart.rst,signoff,equiv of the ECO retried alone: the same 104 MAC product registers undecided (630 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+85,28_capture_and_restart.rst,equivalence,the equivalence tool register by register on the ECO's netlist: no answer; the reference's registers carry generated names,not timed,not timed,not timed,not run,not run,not counted,not counted
+86,28_capture_and_restart.rst,views,model check with a third drive point (sg13g2_buf_1 on no wire; 1 fF loads): 2934 functional and 3018 shift figures pass on both layouts; a slow model 30 ps low on stk_valid fails at 1 fF,not timed,not timed,not timed,not run,not run,not counted,not counted
+87,28_capture_and_restart.rst,bench,restart bench on 17 bad copies of the gates' enables: 1 failed before and 11 after the new test port and start checks; none breaks only the first starts after the gates close,not timed,not timed,not timed,not run,not run,not counted,not counted
+88,28_capture_and_restart.rst,bench,capture proof by cut points: 2210 of 2210 points proved on the ECO's netlist; the copy without the scan_mode term differs at the controller gate; every ECO bench and its bad copies pass in 4.5 minutes,not timed,not timed,not timed,not run,not run,not counted,not counted
