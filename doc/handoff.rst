@@ -12,7 +12,8 @@ TopMetal1. TopMetal2 is left to the chip. Four instances serve the eight
 user bands, share the chip's clock root with the output stacker and form one
 register ring. Every figure below comes from run 42, the release run of
 release 1.2 (``make release`` at commit ``d956f15``), on the ECO's layout,
-unless another run is named. Release 1.1 added a memory test of the six
+unless another run is named; run 91 (``make release`` at ``ffa9a08`` on a
+new machine) gave equal sign-off figures and views. Release 1.1 added a memory test of the six
 SRAMs (section 5.3) with three pins on the south edge, and new timing
 models (section 1). Release 1.2 is an ECO on the routed 1.1 layout that
 puts the memory test's registers and the memories' address and write data

@@ -3,14 +3,14 @@
 .. ===========================================================================
 
 =====================================================================
-Runs 84 to 90: capture by cut points, restart bench, light port loads
+Runs 84 to 92: capture by cut points, restart bench, light port loads
 =====================================================================
 
 These runs tried the pending ``equiv`` row of the ECO once more, held the
 timing models to flat timing at a third drive point, strengthened the
 restart bench with bad copies of the new clock gates' enables, added a
 register-by-register proof of scan capture through the gates, and repeated
-the release run. None of them changed a layout, a view or the RTL.
+the release run, the last time on a new machine. None of them changed a layout, a view or the RTL.
 
 .. table:: Runs
 
@@ -32,9 +32,15 @@ the release run. None of them changed a layout, a view or the RTL.
                      ``eco-capture-equivalence-fault`` on a copy of run 82's
                      ECO build
    89   ``ffa9a08``  ``make release`` in the project's folder beside the
-                     locked limits, from an empty ``build/``
+                     locked limits, from an empty ``build/``; cut off when
+                     the machine was replaced
    90   ``ffa9a08``  ``bash .ci/run`` in a clean clone, empty environment and
                      ``HOME``
+   91   ``ffa9a08``  ``make release`` on the new machine, in a clean clone
+                     beside the locked limits, from an empty ``build/``,
+                     with an empty ``HOME``
+   92   ``ffa9a08``  ``bash .ci/run`` in a clean clone on the new machine,
+                     empty environment and ``HOME``
    ===  ===========  ========================================================
 
 1 Equivalence retry (runs 84 and 85)
@@ -216,10 +222,60 @@ bench of CI, both restart targets on the netlist and both capture targets
 passed together in 4.5 minutes. ``make eco-signoff`` now runs both
 capture targets and the restart bench on the netlist.
 
-5 Release run and CI (runs 89 and 90)
+5 Release runs and CI (runs 89 to 92)
 =====================================
 
-RELEASE_RESULTS
+Run 89 ran ``make release`` at ``ffa9a08`` in the project's folder. Both
+sign-off runs had ended, with the verdicts that run 91 gives below, when
+the machine was replaced while the kit's whole deck was running; the run
+never ended, and its build folder and log were lost with the machine, so
+no figure of it is used here.
+
+Run 90 ran ``bash .ci/run`` in a clean clone of ``ffa9a08`` with an empty
+environment and ``HOME``. It ended ``ci: 8 passed, 0 failed`` in 11.0
+minutes (660 s). The steps took, in seconds: sign-off's lock, design,
+bench, coverage and mutant checks 109, the ECO's lock, design and bench
+checks 86, the ECO's benches with their bad copies 177, the fail term
+proof with its bad copy 236, the flow through global placement 9, the
+equivalence run 10, the early check 28 and the placed design check 5.
+
+Run 91 repeated the release on the new machine, in a clean clone of
+``ffa9a08`` placed beside the locked limits, from an empty ``build/`` and
+with an empty ``HOME``. It took 117 minutes (6,999 s) at 8 threads.
+Release 1.1's sign-off ended::
+
+  SIGNOFF PASS ubr_engine: 31 passed; not applicable: frozen, rebuilt, levels
+
+with all 14 planted faults caught and its 17 recorded figures equal to the
+committed record (24.469 mW, 30,995 synthesized cells). The ECO's sign-off
+ended::
+
+  SIGNOFF FAIL ubr_engine_eco (not signed off): 32 passed; failed: equiv;
+  not applicable: levels
+
+The ``equiv`` check took 729 seconds and left the same 104 registers
+undecided, the next states of ``u_mac.product_i[1]``, ``[2]`` and
+``u_mac.product_q[0]``, ``[2]``; the sign-off command is still version
+1.6d. Every other check passed: ``lock``, ``frozen`` (6 of 6, with the 20
+listed leaf buffers), ``rebuilt`` (10 of 10 views equal to those
+committed), ``faults`` (13 of 13, 903 s) and ``record`` (18 of 18, among
+them 21.911 mW, setup +0.925 ns and hold +0.043 ns). Every own check
+passed on both layouts: the placed design, clock, slew, trunk and current
+density checks, the model checks (2,934 functional and 3,018 shift
+figures on each layout), the scan trace and shift simulation, the
+four-state check, the equivalence tool on the ECO's routed netlist against
+the patched RTL (``EQUIVALENCE PASS``), the capture fault simulation (272
+detected, 16 untestable in capture), the capture proof (2,210 points) with
+its bad copy caught, and the restart, count window and crossing reset
+benches on the patched RTL and on the routed netlist. The kit's whole
+deck with its extra rules then passed on both GDS files, 824 seconds each
+(``make drc-extra eco-drc-extra``). ``make release`` ends with exit status
+2 while the ECO's configuration fails, as it did here.
+
+Run 92 ran ``bash .ci/run`` in a clean clone of ``ffa9a08`` on the new
+machine, with an empty environment and ``HOME``, beside the last part of
+run 91. It ended ``ci: 8 passed, 0 failed`` in 12.7 minutes (761 s); the
+steps took, in the order above, 96, 76, 194, 344, 9, 11, 25 and 6 seconds.
 
 6 Not run
 =========

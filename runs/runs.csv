@@ -87,3 +87,7 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 86,28_capture_and_restart.rst,views,model check with a third drive point (sg13g2_buf_1 on no wire; 1 fF loads): 2934 functional and 3018 shift figures pass on both layouts; a slow model 30 ps low on stk_valid fails at 1 fF,not timed,not timed,not timed,not run,not run,not counted,not counted
 87,28_capture_and_restart.rst,bench,restart bench on 17 bad copies of the gates' enables: 1 failed before and 11 after the new test port and start checks; none breaks only the first starts after the gates close,not timed,not timed,not timed,not run,not run,not counted,not counted
 88,28_capture_and_restart.rst,bench,capture proof by cut points: 2210 of 2210 points proved on the ECO's netlist; the copy without the scan_mode term differs at the controller gate; every ECO bench and its bad copies pass in 4.5 minutes,not timed,not timed,not timed,not run,not run,not counted,not counted
+89,28_capture_and_restart.rst,release,make release at ffa9a08: cut off when the machine was replaced while the whole DRC deck ran; build folder and log lost; no figure used,not timed,not timed,not timed,not run,not run,not counted,not counted
+90,28_capture_and_restart.rst,ci,bash .ci/run in a clean clone of ffa9a08: 8 passed; 0 failed (660 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+91,28_capture_and_restart.rst,release,make release at ffa9a08 on a new machine in a clean clone: release 1.1 SIGNOFF PASS (14 faults caught); ECO SIGNOFF FAIL on equiv alone (104 registers undecided; 729 s); 13 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS (824 s each); 6999 s; figures equal to run 42,0.925,0.000,0.043,0,0,35750,595051
+92,28_capture_and_restart.rst,ci,bash .ci/run in a clean clone of ffa9a08 on the new machine: 8 passed; 0 failed (761 s),not timed,not timed,not timed,not run,not run,not counted,not counted
