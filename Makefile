@@ -44,6 +44,14 @@ SDC_FILES := $(FLOW)/clock_only.sdc
 endif
 CONSTRAINTS := $(SDC_FILES) $(wildcard grade/*.tcl)
 
+# The views, the models and the own timing sessions read every SDC that
+# sign-off reads, in the order of its configuration. A configuration that
+# can't be read leaves the list empty, and each session then fails.
+SIGNOFF_CONFIG      ?= signoff/$(DESIGN).toml
+SIGNOFF_SDC         := $(shell $(PYTHON) scripts/config_sdc.py $(SIGNOFF_CONFIG))
+SIGNOFF_CONSTRAINTS := $(SIGNOFF_SDC) $(wildcard grade/*.tcl)
+export SIGNOFF_SDC
+
 define clock_only_sdc
 create_clock -name core_clk -period 7.52 [get_ports core_clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
@@ -528,11 +536,11 @@ $(PYTHON) scripts/liberty_view.py $(if $(filter slow,$*),"slow aged",$*) $(MODEL
 endef
 
 $(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
-                          scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
+                          scripts/liberty_view.py $(SIGNOFF_CONSTRAINTS) | $(VIEW_RUN)
 	$(call timing_view,func,$*)
 
 $(VIEWS)/$(DESIGN)_shift_%.lib: $(FINAL_DB) $(VIEWS)/$(DESIGN)_%.spef scripts/view_timing.tcl \
-                                scripts/liberty_view.py $(CONSTRAINTS) | $(VIEW_RUN)
+                                scripts/liberty_view.py $(SIGNOFF_CONSTRAINTS) | $(VIEW_RUN)
 	$(call timing_view,shift,shift_$*,$(SHIFT_HOLD_MARGIN))
 
 # A model that took another corner's figures shows here: every
@@ -577,18 +585,18 @@ grep -q "^FIGURES PASS" $(2)/$*_model.log
 mv $@.part $@
 endef
 
-$(MODEL_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(CONSTRAINTS)
+$(MODEL_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(SIGNOFF_CONSTRAINTS)
 	$(call flat_figures,func,$(MODEL_CHECKS))
 
-$(SHIFT_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(CONSTRAINTS)
+$(SHIFT_CHECKS)/%_flat.txt: $(ROUTED) $(VIEWS)/$(DESIGN)_%.spef scripts/model_check.tcl $(SIGNOFF_CONSTRAINTS)
 	$(call flat_figures,shift,$(SHIFT_CHECKS))
 
 $(MODEL_CHECKS)/%_model.txt: $(MODEL_CHECKS)/%_flat.txt $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN).lef \
-                             $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(CONSTRAINTS)
+                             $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(SIGNOFF_CONSTRAINTS)
 	$(call model_figures,func,$(MODEL_CHECKS),$(VIEWS)/$(DESIGN)_$*.lib)
 
 $(SHIFT_CHECKS)/%_model.txt: $(SHIFT_CHECKS)/%_flat.txt $(VIEWS)/$(DESIGN)_shift_%.lib $(VIEWS)/$(DESIGN).lef \
-                             $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(CONSTRAINTS)
+                             $(VIEWS)/$(DESIGN).v scripts/model_check.tcl $(SIGNOFF_CONSTRAINTS)
 	$(call model_figures,shift,$(SHIFT_CHECKS),$(VIEWS)/$(DESIGN)_shift_$*.lib)
 
 MODEL_COMPARE = status=0; \
@@ -630,13 +638,21 @@ cp $(VIEW_RUN)/$(2).sdc $@
 endef
 
 SDC_VIEW_INPUTS := $(FINAL_DB) $(ROUTED) $(addprefix $(VIEWS)/$(DESIGN)_,slow.spef typical.spef fast.spef) \
-                   scripts/view_sdc.tcl scripts/check_view_sdc.tcl $(CONSTRAINTS)
+                   scripts/view_sdc.tcl scripts/check_view_sdc.tcl $(SIGNOFF_CONSTRAINTS)
 
 $(VIEWS)/$(DESIGN).sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
 	$(call constraints_view,func,constraints,sdc)
 
 $(VIEWS)/$(DESIGN)_shift.sdc: $(SDC_VIEW_INPUTS) | $(VIEW_RUN)
 	$(call constraints_view,shift,shift_constraints,shift_sdc)
+
+# The functional file's check alone, on the resolved file and the project
+# run's figures as they stand, for a planted fault
+.PHONY: check-view-constraints
+check-view-constraints:
+	REFERENCE=$(VIEW_RUN)/sdc_project.log $(call SDC_CHECK,func,constraints) > $(VIEW_RUN)/sdc_recheck.log 2>&1; \
+	  grep -e "^SDC PORT DIFFERS" -e "^SDC PORTS" -e "^SDC CHECK" $(VIEW_RUN)/sdc_recheck.log
+	grep -q "^SDC CHECK PASS" $(VIEW_RUN)/sdc_recheck.log
 
 # ============================================================================
 # ECO on the routed database
@@ -736,7 +752,7 @@ eco: $(ECO_FLOW)/9_final.gds
 # so that no stage of the flow runs in the ECO's folder, and the ECO stage
 # empties the checks and views that were made from an earlier layout. The
 # start's floorplan and scan chain record hold, because the ECO keeps both.
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" \
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO) RTL_FILES="$(ECO_RTL)" SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml \
   FLOORPLAN_START=$(FLOW)/4_pdn.def FLOORPLAN_PLACED=$(ECO_FLOW)/9_final.def \
   SCAN_REPORT=$(FLOW)/reports/scan_chains.txt $(addprefix -o ,$(ECO_OUTPUTS))
 

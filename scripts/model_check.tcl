@@ -195,7 +195,19 @@ foreach command {set_input_delay set_output_delay} {
     lappend ::port_delays COMMAND $args
   }]
 }
-read_sdc [file join $project_dir constraints ubr_engine.sdc]
+if {![info exists ::env(SIGNOFF_SDC)] || [llength $::env(SIGNOFF_SDC)] == 0} {
+  fail "SIGNOFF_SDC names no constraint file"
+}
+# The harness holds the block as one cell with no memory inside, so the
+# model side reads the block's own constraints alone. The files after it
+# time pins inside the block, which no model arc reaches.
+set sdc_files $::env(SIGNOFF_SDC)
+if {$side eq "model"} {
+  set sdc_files [lrange $sdc_files 0 0]
+}
+foreach sdc_file $sdc_files {
+  read_sdc [file join $project_dir $sdc_file]
+}
 rename source {}
 rename plain_source source
 foreach command {set_input_delay set_output_delay} {

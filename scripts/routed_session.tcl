@@ -61,7 +61,12 @@ set ::SIGNOFF_ROLE   $corner
 set ::clock_tree_built 1
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
 source [file join $project_dir grade clock_nets.tcl]
-read_sdc [file join $project_dir constraints ubr_engine.sdc]
+if {![info exists ::env(SIGNOFF_SDC)] || [llength $::env(SIGNOFF_SDC)] == 0} {
+  fail "SIGNOFF_SDC names no constraint file"
+}
+foreach sdc_file $::env(SIGNOFF_SDC) {
+  read_sdc [file join $project_dir $sdc_file]
+}
 
 # Every driver that has loads carries extracted parasitics. Unused macro
 # outputs drive no net and are left out.

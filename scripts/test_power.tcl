@@ -57,7 +57,12 @@ set ::SIGNOFF_CORNER typ_1p20V_25C
 set ::SIGNOFF_ROLE   typical
 set ::clock_tree_built 1
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-read_sdc [file join $project_dir constraints ubr_engine.sdc]
+if {![info exists ::env(SIGNOFF_SDC)] || [llength $::env(SIGNOFF_SDC)] == 0} {
+  fail "SIGNOFF_SDC names no constraint file"
+}
+foreach sdc_file $::env(SIGNOFF_SDC) {
+  read_sdc [file join $project_dir $sdc_file]
+}
 
 # ----------------------------------------------------------------------------
 # Activity of the window

@@ -7,14 +7,18 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {FINAL_DB SLOW_SPEF TYPICAL_SPEF FAST_SPEF VIEW_MODE VIEW_SDC} {
+foreach name {FINAL_DB SLOW_SPEF TYPICAL_SPEF FAST_SPEF VIEW_MODE VIEW_SDC SIGNOFF_SDC} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
 }
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set sdc_file    [file join $project_dir constraints ubr_engine.sdc]
+set sdc_names   $::env(SIGNOFF_SDC)
+if {[llength $sdc_names] == 0} {
+  fail "SIGNOFF_SDC names no constraint file"
+}
+set sdc_files [lmap name $sdc_names {file join $project_dir $name}]
 
 set mode $::env(VIEW_MODE)
 switch -exact -- $mode {
@@ -54,7 +58,9 @@ set ::SIGNOFF_MODE     $mode
 set ::SIGNOFF_CORNER   slow_1p08V_125C
 set ::SIGNOFF_ROLE     slow
 set ::clock_tree_built 1
-read_sdc $sdc_file
+foreach sdc_file $sdc_files {
+  read_sdc $sdc_file
+}
 
 set reference_pins [dict create]
 foreach clock {core_clk ring_clk} {
@@ -81,14 +87,20 @@ set constraint_commands {
   set_driving_cell set_load set_input_transition set_max_fanout set_max_transition
   set_max_capacitance set_timing_derate set_input_delay set_output_delay
   set_max_delay set_min_delay set_false_path set_multicycle_path set_disable_timing
+  set_data_check
 }
 set replay_body {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   set lists   {all_clocks all_inputs all_outputs all_registers current_design}
 
+  # A variable that holds one found object is a list of one query.
   proc word {item} {
     if {[regexp {^\[(get_|all_|current_design)} $item]} {
       return $item
+    }
+    if {[string index $item 0] eq "\{" && [llength $item] == 1 &&
+        [regexp {^\[(get_|all_)} [lindex $item 0]]} {
+      return [lindex $item 0]
     }
     return [list $item]
   }
@@ -102,8 +114,13 @@ set replay_body {
       emit [dict get $frame file] [dict get $frame line] [join [concat NAME [lmap item $args {word $item}]]]
     }]
   }
+  # A query by filter or by other objects names nothing that the view can
+  # keep, so the layout answers it, one query a found object.
   foreach query $queries {
     proc $query {args} [string map [list NAME $query] {
+      if {"-filter" in $args || "-of_objects" in $args} {
+        return [resolve NAME $args]
+      }
       set flags {}
       set patterns {}
       foreach item $args {
@@ -150,6 +167,17 @@ proc file_lines {name} {
 }
 set file_cache [dict create]
 
+# Each object that a query by filter or by other objects finds, as a query
+# by its full name. Arguments that are such queries are answered first.
+proc resolve {query words} {
+  set words [lmap word $words {
+    expr {[regexp {^\[get_[a-z_]+ .*\]$} $word] ? [uplevel #0 [list subst $word]] : $word}
+  }]
+  return [lmap object [$query {*}$words] {
+    format {[%s %s]} $query [list [get_full_name $object]]
+  }]
+}
+
 proc emit {file line text} {
   set lines [file_lines $file]
   set from [expr {[dict exists $::last_line $file] ? [dict get $::last_line $file] : 0}]
@@ -170,12 +198,18 @@ proc emit {file line text} {
     lappend ::emitted "" "# [string repeat - 77]" "# $title" "# [string repeat - 77]" ""
   }
   # A comment above a constraint that did not run belongs to a branch of
-  # the other mode, and is left out with it.
+  # the other mode, and is left out with it. A comment inside a loop is
+  # written once, at its first pass.
   set block {}
+  set number [expr {$from + $start}]
   foreach item [lrange $gap $start end] {
+    incr number
     set item [string trim $item]
     if {[string match "#*" $item] && ![regexp {^#\s*[-=]{10,}} $item]} {
-      lappend block $item
+      if {![dict exists $::comments_written "$file $number"]} {
+        dict set ::comments_written "$file $number" 1
+        lappend block $item
+      }
     } elseif {[llength $block]} {
       if {[lindex [split $item] 0] ni $::constraint_commands} {
         lappend ::emitted {*}$block
@@ -187,27 +221,33 @@ proc emit {file line text} {
   lappend ::emitted $text
 }
 
-proc replay {role} {
+# The files are replayed at each corner's own name, because the memory
+# checks take their values by it.
+proc replay {role corner} {
   set ::emitted {}
   set ::last_line [dict create]
+  set ::comments_written [dict create]
   set child [interp create]
   $child eval [list set project_dir $::project_dir]
   $child eval [list set constraint_commands $::constraint_commands]
   $child eval $::replay_body
   $child alias emit emit
+  $child alias resolve resolve
   $child alias reference_pin apply {{clock} {dict get $::reference_pins $clock}}
   $child eval {set ::env(PORT_DRIVERS) 0}
-  foreach {name value} [list SIGNOFF_MODE $::mode SIGNOFF_CORNER slow_1p08V_125C SIGNOFF_ROLE $role clock_tree_built 1] {
+  foreach {name value} [list SIGNOFF_MODE $::mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role clock_tree_built 1] {
     $child eval [list set ::$name $value]
   }
-  $child eval [list plain_source $::sdc_file]
+  foreach sdc_file $::sdc_files {
+    $child eval [list plain_source $sdc_file]
+  }
   interp delete $child
   return $::emitted
 }
 
-set slow_lines    [replay slow]
-set typical_lines [replay typical]
-set fast_lines    [replay fast]
+set slow_lines    [replay slow    slow_1p08V_125C]
+set typical_lines [replay typical typ_1p20V_25C]
+set fast_lines    [replay fast    fast_1p32V_m40C]
 
 # ----------------------------------------------------------------------------
 # File
@@ -232,8 +272,9 @@ puts $out "# [string repeat = 77]"
 puts $out "# $view_name : $mode_name constraints of the routed block"
 puts $out "# [string repeat = 77]"
 puts $out ""
-puts $out "# Generated by make views from constraints/ubr_engine.sdc and the grade"
-puts $out "# scripts, for the $mode_name mode with clocks propagated. Do not edit."
+puts $out "# Generated by make views from [join $sdc_names {, }]"
+puts $out "# and the grade scripts, for the $mode_name mode with clocks propagated."
+puts $out "# Do not edit."
 puts $out "# Port delays count from the clock arrival at a reference register, the"
 puts $out "# one nearest the mean arrival at the slow, typical and fast corners."
 puts $out "# Drivers are left to the chip. The derates are those of the slow corner"

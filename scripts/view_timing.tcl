@@ -93,7 +93,12 @@ foreach command {set_timing_derate set_max_delay} {
     uplevel 1 [list plain_COMMAND {*}$args]
   }]
 }
-read_sdc [file join $project_dir constraints ubr_engine.sdc]
+if {![info exists ::env(SIGNOFF_SDC)] || [llength $::env(SIGNOFF_SDC)] == 0} {
+  fail "SIGNOFF_SDC names no constraint file"
+}
+foreach sdc_file $::env(SIGNOFF_SDC) {
+  read_sdc [file join $project_dir $sdc_file]
+}
 foreach command {set_timing_derate set_max_delay} {
   rename $command {}
   rename plain_$command $command
