@@ -4,9 +4,10 @@
 
 # ROUTED_DEF=FILE SPEF=FILE VIEW_MODE=func|shift VIEW_SDC=FILE
 #   openroad -exit -no_init scripts/check_view_sdc.tcl
-# With PROJECT_SDC=1 the project's own constraints are read instead, for
-# the slack comparison, and REFERENCE names that run's log for the port
-# slacks. Ends with SDC CHECK PASS or SDC CHECK FAIL.
+# With PROJECT_SDC=1 the project's own constraints, every file that
+# SIGNOFF_SDC names, are read instead, for the slack comparison, and
+# REFERENCE names that run's log for the slacks through each port and at
+# each memory input. Ends with SDC CHECK PASS or SDC CHECK FAIL.
 
 proc fail {text} {
   puts "SDC CHECK FAIL: $text"
@@ -89,7 +90,15 @@ if {$project_sdc} {
   set ::SIGNOFF_ROLE     slow
   set ::clock_tree_built 1
   set ::env(PORT_DRIVERS) 0
-  set status [catch {read_sdc [file join [file dirname [info script]] .. constraints ubr_engine.sdc]} message]
+  if {![info exists ::env(SIGNOFF_SDC)] || [llength $::env(SIGNOFF_SDC)] == 0} {
+    fail "SIGNOFF_SDC names no constraint file"
+  }
+  set status 0
+  foreach sdc_file $::env(SIGNOFF_SDC) {
+    if {[set status [catch {read_sdc [file join [file dirname [info script]] .. $sdc_file]} message]]} {
+      break
+    }
+  }
 } else {
   set status [catch {read_sdc $::env(VIEW_SDC)} message]
 }
@@ -162,6 +171,36 @@ foreach port [get_ports *] {
   dict set figures "setup $name" [worst $side $port -path_delay max]
   dict set figures "hold $name" [worst $side $port -path_delay min]
 }
+
+# ----------------------------------------------------------------------------
+# Slack at each memory input
+# ----------------------------------------------------------------------------
+
+# Checks that end inside the block, such as the data checks of the memories'
+# test port selection, change neither a port's slack nor, where they have
+# margin, the worst slack. Each memory input's worst setup and hold slack is
+# therefore compared too, so that a resolved file without such a check
+# fails.
+set memory_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set name [get_full_name $pin]
+    dict set figures "setup $name" [worst -to $pin -path_delay max]
+    dict set figures "hold $name" [worst -to $pin -path_delay min]
+    incr memory_pins
+  }
+}
+if {$memory_pins == 0} {
+  fail "no memory input pin found"
+}
+puts "SDC MEMORY PINS: $memory_pins"
+
 dict for {key value} $figures {
   puts "SDC PORT $key $value"
 }
@@ -184,7 +223,7 @@ if {[info exists ::env(REFERENCE)]} {
     fail "$::env(REFERENCE) gives no port slack"
   }
   if {[lsort [dict keys $reference]] ne [lsort [dict keys $figures]]} {
-    fail "the ports differ from those of $::env(REFERENCE)"
+    fail "the ports and memory inputs differ from those of $::env(REFERENCE)"
   }
   set differ 0
   dict for {key value} $figures {
@@ -196,8 +235,8 @@ if {[info exists ::env(REFERENCE)]} {
     }
   }
   if {$differ} {
-    fail "$differ port slacks differ from the project constraints' by more than 5 ps"
+    fail "$differ port or memory input slacks differ from the project constraints' by more than 5 ps"
   }
-  puts "SDC PORTS: [dict size $figures] port slacks within 5 ps of the project constraints'"
+  puts "SDC PORTS: [dict size $figures] port and memory input slacks within 5 ps of the project constraints'"
 }
 puts "SDC CHECK PASS: [expr {$project_sdc ? {project constraints} : $::env(VIEW_SDC)}] read clean"

@@ -388,6 +388,15 @@ built     = "build/eco/views/ubr_engine_shift.sdc"
 committed = "views/ubr_engine.scan"
 built     = "build/eco/views/ubr_engine.scan"
 
+# Resolved constraints: the functional file without the memories' select
+# checks, checked alone against the figures of the project constraints
+[[fault]]
+name    = "view_without_select_checks"
+build   = "sed -i '/^set_data_check/d' build/eco/views/run/constraints.sdc"
+command = "make on-eco-check-view-constraints"
+says    = "A_BIST_EN none against"
+needs   = ["build/eco/flow/9_final.def", "build/eco/views/ubr_engine_slow.spef", "build/eco/views/run/constraints.sdc", "build/eco/views/run/sdc_project.log"]
+
 # -----------------------------------------------------------------------------
 # Fault planted for the current density check
 # -----------------------------------------------------------------------------
