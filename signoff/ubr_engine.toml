@@ -18,15 +18,16 @@ gds   = "build/flow/9_final.gds"
 # Modes
 # -----------------------------------------------------------------------------
 
-# One SDC serves both modes and selects periods and case analysis by the
-# SIGNOFF_MODE variable that sign-off sets.
+# The first SDC serves both modes and selects periods and case analysis by
+# the SIGNOFF_MODE variable that sign-off sets. The second file times the
+# memories' test port selection, which this layout misses at hold (pending).
 [[mode]]
 name = "func"
-sdc  = ["constraints/ubr_engine.sdc"]
+sdc  = ["constraints/ubr_engine.sdc", "constraints/ubr_engine_bist_select.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ubr_engine.sdc"]
+sdc  = ["constraints/ubr_engine.sdc", "constraints/ubr_engine_bist_select.sdc"]
 
 # -----------------------------------------------------------------------------
 # Macros
