@@ -392,11 +392,15 @@ in the table below, where ``memory_test`` is the testbench run of the test.
      - high
      - Selection two cycles before the first access and release two
        cycles after the last, ``A_MEN`` held low around both, and an
-       assertion in each wrapper (plan 3.2). A data check in the
-       constraints was tried and dropped (plan 3.2). Interrupted tests
-       leave the contents undefined (interface 7.4, 8.5).
-     - Wrapper assertions in every run on the RTL, and the memory models'
-       data-sheet check in every run on the RTL and on both netlists.
+       assertion in each wrapper (plan 3.2). A setup and a hold data check
+       of each ``A_BIST_EN`` against its ``A_BIST_CLK`` in the
+       constraints, read by sign-off in both releases and carried by the
+       resolved functional constraints (plan 3.2). Release 1.1's layout
+       misses their hold, and the ECO of release 1.2 repairs it.
+       Interrupted tests leave the contents undefined (interface 7.4, 8.5).
+     - Wrapper assertions in every run on the RTL, the memory models'
+       data-sheet check in every run on the RTL and on both netlists, and
+       sign-off's ``slack`` check of both releases at every corner.
    * - M3
      - The functional memory inputs and the nets that drive them are
        tested by nothing in production: scan holds the memories off and

@@ -304,16 +304,26 @@ controller therefore selects the test port two cycles before the first
 access and releases it two cycles after the last, and each wrapper holds
 ``A_MEN`` low from the start of a test until two cycles after the release.
 An assertion in the wrapper checks both idle cycles, and the testbench's
-memory models check the data sheet's rule at every change. The Liberty has
-no timing check on ``A_BIST_EN``, so static timing ends no path there. A
-data check against ``A_BIST_CLK`` was tried and dropped, because synthesis
-and static timing each took it against the launching edge and reported
-misses of 1.7 ns and 7.8 ns on a path of one flop and two gates (0.43 ns).
-The selection is launched by a flop of the wrapper's slice and is not
-sampled by an access until two edges later, which the assertions hold. ``A_BIST_EN`` and
-``A_BIST_MEN`` are held low by ``scan_mode`` like ``A_MEN``. A core reset
-during a test can release the port in the cycle after an access, which the
-interface specification (8.5) allows for by leaving the contents undefined.
+memory models check the data sheet's rule at every change.
+
+The Liberty has no timing check on ``A_BIST_EN``, so the constraints add a
+setup and a hold data check of each pin against the rising edge of its
+memory's ``A_BIST_CLK`` in mode ``func``
+(``constraints/ubr_engine_bist_select.sdc``). The values are the setup and
+hold checks of ``A_BIST_MEN`` in the same memory's Liberty at each corner,
+0.974 and 0.907 ns at the slow corner. A data check is timed against the
+launching edge, so a setup multicycle of 1 and a hold multicycle of -1
+move both checks to the edges of a path between registers. The selection
+is launched by a flop of the wrapper's slice and is not sampled by an
+access until two edges later, which the assertions hold, so the setup check
+at the next edge is safe. Sign-off reads these checks in both releases.
+Release 1.1's layout was closed without them and misses hold on all six
+(README, section 2). The ECO of release 1.2 repairs them, and its resolved
+functional constraints carry them to the chip (integration notes, section
+1). ``A_BIST_EN`` and ``A_BIST_MEN`` are held low by ``scan_mode`` like
+``A_MEN``. A core reset during a test can release the port in the cycle
+after an access, which the interface specification (8.5) allows for by
+leaving the contents undefined.
 
 Read data of the test port leaves through ``A_DOUT`` into the existing
 read-capture register, whose timing is unchanged. In the cycle after, the
