@@ -364,14 +364,14 @@ pins.
 
 Each reset acts on its own domain (interface specification, 3). Both assert
 without a clock and are released through synchronizers, so the chip may
-release them at any time. The core is out of reset on the fourth or fifth
-rising ``core_clk`` edge after ``core_rst_n`` rises, and the ring node
-registers the word at the third rising ``ring_clk`` edge after ``ring_rst_n``
-rises. After either reset the crossing between the two domains is usable at
-most 8 ring cycles plus 8 core cycles after the later reset rises. A
-chip reset sequence that releases both resets together, with both clocks
-running, and waits for ``STATUS.ready`` before the first table load meets
-every rule.
+release them at any time. The core stays in reset until and including the
+fourth or fifth rising ``core_clk`` edge after ``core_rst_n`` rises, and the
+next edge is the first that works normally. The ring node registers the word
+at the third rising ``ring_clk`` edge after ``ring_rst_n`` rises. After
+either reset the crossing between the two domains is usable at most 8 ring
+cycles plus 8 core cycles after the later reset rises. A chip reset sequence
+that releases both resets together, with both clocks running, and waits for
+``STATUS.ready`` before the first table load meets every rule.
 
 The functional port budgets, counted outside the block from the mean clock
 arrival at the block's registers, are given in the table below.

@@ -93,15 +93,16 @@ output passes through two further flops and then resets every core register
 synchronously. No core register has an asynchronous clear, so no register
 that feeds a memory pin changes between clock edges. With ``core_clk``
 running, the core is in reset from the third rising edge after ``core_rst_n``
-falls, whatever the pulse width, until the fourth or fifth rising edge after
-it rises. Outputs presented before the third edge are unaffected.
+falls, whatever the pulse width, until and including the fourth or fifth
+rising edge after it rises, and the next edge is the first that works
+normally. Outputs presented before the third edge are unaffected.
 
 A core reset returns the core to these defaults: disabled, ``stk_valid`` low,
 bank 0 active, no fade, both phases zero, both frequency words and profiles
-zero, both gains unity (4096), both level estimates zero, both stored
-references 16384, history zero, sticky rate errors clear, no memory test
-running and its results clear (8.4). Samples in flight are lost. The memory
-contents are not changed by any reset.
+zero, ``TUNE_FREQ`` zero, both gains unity (4096), both level estimates
+zero, both stored references 16384, history zero, sticky rate errors clear,
+no memory test running and its results clear (8.4). Samples in flight are
+lost. The memory contents are not changed by any reset.
 
 3.2 Ring reset
 --------------
@@ -281,7 +282,8 @@ Writing ``CTRL.enable = 1`` while disabled enables the engine. The core
 executes the write in some core cycle ``e`` (5.5), clears ``n`` of both
 slots, and issues again every table read that it makes ahead of a sample
 (the NCO words of both slots' current phases among them), because the tables
-may have been loaded since.
+may have been loaded since. Results presented (4.2) in cycle ``e`` or later
+count in ``n`` after the clear, and earlier ones before it.
 Samples presented from cycle ``e + 6`` on are accepted. Earlier ones are
 ignored.
 
@@ -327,7 +329,9 @@ the shadow bank with every profile that either slot uses after the swap.
 A frame is four 16-bit words on consecutive ``ring_clk`` cycles with
 ``ring_in_valid`` high, the first marked by ``ring_in_sof``. A ``sof`` word
 always starts a new frame. A frame in which valid drops before the fourth word
-is abandoned: it is forwarded as it came and nothing is executed.
+is abandoned. It is forwarded with the changes that the taking node has
+already made, nothing is executed or counted as a busy-making write (5.4), and
+a refusal still sets ``ERROR.refused``.
 
 .. table:: Frame words
 
@@ -337,7 +341,7 @@ is abandoned: it is forwarded as it came and nothing is executed.
    0     header     [15] read (1) or write (0), [14:8] passed unchanged, [7:0] hop
    1     address    [15] accepted, [14] refused, [13:12] passed unchanged,
                     [11:0] register address
-   2     data high  write data [31:16], or read data
+   2     data high  write data [31:16], or 0 from an accepted read
    3     data low   write data [15:0], or read data
    ====  =========  ==============================================================
 
@@ -349,8 +353,8 @@ the taking node changes the address word and the data words:
 
 * it sets exactly one of ``accepted`` and ``refused`` (bits 15 and 14 of the
   address word) and forwards bits 13:0 unchanged;
-* for an accepted read, it replaces both data words with the register value;
-  a refused read and any write forward the data words unchanged.
+* for an accepted read, it forwards 0 in data high and the register value in
+  data low; a refused read and any write forward the data words unchanged.
 
 The decision is made from the address word and the ring node's view of the
 core (5.4) when that word is registered. A write is executed after its last
@@ -400,7 +404,8 @@ Writes to ``CTRL``, ``TUNE_REQ`` and ``MBIST_CTRL`` are busy-making writes
 
 ``STATUS``, ``ERROR``, ``MBIST_STATUS`` and ``MBIST_FAIL`` are read from the
 ring node's copy of the core's status, which is refreshed at least every 4
-ring cycles.
+ring cycles and shows the core as it was at most 8 ring cycles plus 8 core
+cycles earlier.
 
 .. table:: STATUS bits
 
@@ -413,7 +418,9 @@ ring cycles.
    3      fade       a fade is requested or running
    4      fade_slot  the slot of that fade
    5      bank       the active bank
-   6      busy       the ring node's view is busy (5.4)
+   6      busy       the node's count of busy-making writes differs from the
+                     count in the status copy, or no copy has arrived since the
+                     crossing handshake (5.4), in any view
    7      test       a memory test is running (8)
    15:8   step       the fade step of the last faded sample, 0 outside a fade
    =====  =========  =================================================================
@@ -442,9 +449,13 @@ taken from the last status copy. It marks the core busy as soon as it accepts
 a busy-making write, and counts those writes modulo 16. The core returns the
 count of busy-making writes that it has executed with every status copy. The
 view is ``test`` while the status shows a memory test running, else ``busy``
-while the counts differ, and otherwise follows the status: ``disabled``
-(drained), ``draining`` (disabled, not drained), ``enabled`` or ``fade``. After the crossing handshake the view starts as ``busy`` until the
-first status copy with equal counts.
+while the counts differ, and otherwise follows the status: ``fade`` while a
+fade is requested or running, enabled or not, else ``disabled`` (drained),
+``draining`` (disabled, not drained) or ``enabled``. After the crossing
+handshake the view starts as ``busy`` until the first status copy with equal
+counts. Until that copy arrives, the ``STATUS`` bits other than ``ready`` and
+``busy``, ``ERROR`` bits 1, 8 and 9, ``MBIST_STATUS`` and ``MBIST_FAIL`` show
+zero or an earlier copy.
 
 .. table:: Acceptance of writes (target class against the view of the core)
 
@@ -499,6 +510,7 @@ takes effect in the cycle it executes. The order of two frames is kept.
    samples of both slots in consecutive cycles           both accepted; order of results equals order of samples
    memory test requested while enabled, draining or in   refused, ``MBIST_STATUS.refused`` set (8.2)
    a fade
+   ``mbist_start`` and ``MBIST_CTRL`` at the same edge   one memory test request (8.2)
    any write while the status shows a memory test        refused (view ``test``)
    control write queued behind ``MBIST_CTRL``            not carried out if it executes during the test (8.3)
    ====================================================  ======================================================
@@ -716,6 +728,8 @@ A test is requested in one of two ways:
   core cycle in which the write executes (5.5). A write with bit 0 clear
   does nothing beyond counting as a busy-making write. A level of
   ``mbist_start`` held high through a core reset makes no request.
+
+Requests of both kinds at the same edge S count as one.
 
 The core takes the request at S if all of the following hold, and refuses it
 otherwise:
