@@ -445,17 +445,17 @@ accepted ``ERR_CLEAR`` or a ring reset. Bits 1, 8 and 9 are cleared by
 
 The ring node decides acceptance from its own view of the core, which is
 ``reset`` until the crossing handshake has completed (3.3), and otherwise
-taken from the last status copy. It marks the core busy as soon as it accepts
-a busy-making write, and counts those writes modulo 16. The core returns the
-count of busy-making writes that it has executed with every status copy. The
-view is ``test`` while the status shows a memory test running, else ``busy``
-while the counts differ, and otherwise follows the status: ``fade`` while a
-fade is requested or running, enabled or not, else ``disabled`` (drained),
-``draining`` (disabled, not drained) or ``enabled``. After the crossing
-handshake the view starts as ``busy`` until the first status copy with equal
-counts. Until that copy arrives, the ``STATUS`` bits other than ``ready`` and
-``busy``, ``ERROR`` bits 1, 8 and 9, ``MBIST_STATUS`` and ``MBIST_FAIL`` show
-zero or an earlier copy.
+taken from the last status copy. It counts the busy-making writes that it
+accepts modulo 16, each when the last word of its frame arrives. The core
+returns the count of busy-making writes that it has executed with every status
+copy. The view is ``test`` while the status shows a memory test running, else
+``busy`` while the counts differ, and otherwise follows the status: ``fade``
+while a fade is requested or running, enabled or not, else ``disabled``
+(drained), ``draining`` (disabled, not drained) or ``enabled``. After the
+crossing handshake the view starts as ``busy`` until the first status copy
+with equal counts. Until that copy arrives, the ``STATUS`` bits other than
+``ready`` and ``busy``, ``ERROR`` bits 1, 8 and 9, ``MBIST_STATUS`` and
+``MBIST_FAIL`` show zero or an earlier copy.
 
 .. table:: Acceptance of writes (target class against the view of the core)
 
@@ -508,8 +508,7 @@ takes effect in the cycle it executes. The order of two frames is kept.
    reset of either domain with writes queued             the queued writes are dropped (3.3)
    sample of one slot sooner than ``ROUND``              dropped, rate error set, other slot unaffected
    samples of both slots in consecutive cycles           both accepted; order of results equals order of samples
-   memory test requested while enabled, draining or in   refused, ``MBIST_STATUS.refused`` set (8.2)
-   a fade
+   memory test requested in a fade, enabled or draining  refused, ``MBIST_STATUS.refused`` set (8.2)
    ``mbist_start`` and ``MBIST_CTRL`` at the same edge   one memory test request (8.2)
    any write while the status shows a memory test        refused (view ``test``)
    control write queued behind ``MBIST_CTRL``            not carried out if it executes during the test (8.3)
