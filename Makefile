@@ -815,6 +815,13 @@ eco-excerpts: scripts/timing_excerpt.py
 	$(PYTHON) scripts/timing_excerpt.py $(ECO)/signoff_full func '.*/A_BIST_EN' 6 runs/excerpts/eco_a_bist_en.txt \
 	  "$(EXCERPT_RUN)"
 
+# The same slacks on release 1.1's layout, from its last whole sign-off run
+.PHONY: excerpts
+excerpts: scripts/timing_excerpt.py
+	mkdir -p runs/excerpts
+	$(PYTHON) scripts/timing_excerpt.py $(BUILD)/signoff_full func '.*/A_BIST_EN' 6 runs/excerpts/a_bist_en.txt \
+	  "$(EXCERPT_RUN)"
+
 # A bench run on a copy of the patched RTL that a patch damages. It passes
 # only when the bench itself reports the fault, so a copy that does not
 # build counts as a failure.

@@ -4,15 +4,16 @@ ubr_engine,bench_slot_ksps,11081
 ubr_engine,cell_area_um2,587416
 ubr_engine,core_area_um2,1.50454e+06
 ubr_engine,die_area_um2,1.56244e+06
-ubr_engine,excepted_endpoints,27090
-ubr_engine,exceptions,13
-ubr_engine,hold_slack_ns,0.074708
+ubr_engine,excepted_endpoints,27102
+ubr_engine,exceptions,15
+ubr_engine,hold_slack_ns,-0.58377
 ubr_engine,max_delays_ns,47.52
+ubr_engine,multicycles,0
 ubr_engine,period_ns,7.52
 ubr_engine,power_mw,24.4689
 ubr_engine,setup_slack_ns,0.928928
 ubr_engine,synth_cells,30995
-ubr_engine,timed_endpoints,23798
+ubr_engine,timed_endpoints,23804
 ubr_engine,wire_length_um,1.45293e+06
 ubr_engine_eco,bench_latency_cycles,28
 ubr_engine_eco,bench_slot_ksps,11081
