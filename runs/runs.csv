@@ -91,3 +91,11 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 90,28_capture_and_restart.rst,ci,bash .ci/run in a clean clone of ffa9a08: 8 passed; 0 failed (660 s),not timed,not timed,not timed,not run,not run,not counted,not counted
 91,28_capture_and_restart.rst,release,make release at ffa9a08 on a new machine in a clean clone: release 1.1 SIGNOFF PASS (14 faults caught); ECO SIGNOFF FAIL on equiv alone (104 registers undecided; 729 s); 13 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS (824 s each); 6999 s; figures equal to run 42,0.925,0.000,0.043,0,0,35750,595051
 92,28_capture_and_restart.rst,ci,bash .ci/run in a clean clone of ffa9a08 on the new machine: 8 passed; 0 failed (761 s),not timed,not timed,not timed,not run,not run,not counted,not counted
+93,29_select_checks.rst,signoff,signoff --only slack on release 1.1 with the select checks read: hold misses at all six A_BIST_EN pins at every corner (-0.584 slow; -0.463 typical; -0.373 fast; 6 of 9796 endpoints),0.929,0.000,-0.584,0,not run,not counted,587416
+94,29_select_checks.rst,views,make eco-views and make views from every constraint file of the sign-off configuration: first build unreadable (STA-0130 on braced pin lists); then both layouts pass with 1970 port and memory input figures; models and abstract unchanged,not timed,not timed,not timed,not run,not run,not counted,not counted
+95,29_select_checks.rst,views,resolved constraints' check on the committed functional file of 44fe92f: fails at the 12 A_BIST_EN figures,not timed,not timed,not timed,not run,not run,not counted,not counted
+96,29_select_checks.rst,views,planted fault by hand: the resolved file without its data checks fails with 12 differences; the file as built passes,not timed,not timed,not timed,not run,not run,not counted,not counted
+97,29_select_checks.rst,signoff,ECO sign-off into its own folder: rebuilt 10 of 10; new fault caught; equiv open (104 registers; 716 s); record 18 of 18; thinned_grid's clean command failed for want of the power results that make eco-signoff writes first,0.925,0.000,0.043,0,0,35750,595051
+98,29_select_checks.rst,signoff,make signoff SIGNOFF_ARGS=--record on release 1.1: SIGNOFF OPEN (29 passed; open: slack); 14 faults caught; own checks pass; record renewed,0.929,0.000,-0.584,0,0,not counted,587416
+99,29_select_checks.rst,release,make release at 31a02e7 in a clean clone: release 1.1 SIGNOFF FAIL on slack alone (pending A_BIST_EN hold; 14 faults caught; record 18 of 18); ECO SIGNOFF FAIL on equiv alone (104 registers undecided; 722 s); 14 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS; 6917 s,0.925,0.000,0.043,0,0,35750,595051
+100,29_select_checks.rst,ci,bash .ci/run in a clean clone of 31a02e7 beside the locked limits: 8 passed; 0 failed (707 s),not timed,not timed,not timed,not run,not run,not counted,not counted
