@@ -12,8 +12,9 @@ TopMetal1. TopMetal2 is left to the chip. Four instances serve the eight
 user bands, share the chip's clock root with the output stacker and form one
 register ring. Every figure below comes from run 42, the release run of
 release 1.2 (``make release`` at commit ``d956f15``), on the ECO's layout,
-unless another run is named; run 91 (``make release`` at ``ffa9a08`` on a
-new machine) gave equal sign-off figures and views. Release 1.1 added a memory test of the six
+unless another run is named; run 99 (``make release`` at ``31a02e7``) gave
+equal sign-off figures on it, with the resolved functional constraints of
+section 1. Release 1.1 added a memory test of the six
 SRAMs (section 5.3) with three pins on the south edge, and new timing
 models (section 1). Release 1.2 is an ECO on the routed 1.1 layout that
 puts the memory test's registers and the memories' address and write data
@@ -21,7 +22,9 @@ registers behind 19 clock gates, and times the memories' test port
 selection. Ports, pins, pin order, outline and the placement of every cell
 of release 1.1 are unchanged. Release 1.2 is not signed off: the
 sign-off proof of the ECO's netlist against its resynthesized netlist is
-open (section 8).
+open (section 8). Release 1.1 is not signed off either, because its
+layout misses hold on the six ``A_BIST_EN`` checks that the ECO repairs
+(section 8).
 
 1 Views
 =======
@@ -53,6 +56,16 @@ are given in the table below.
    ``ubr_engine_*.spef``       parasitics at the slow, typical and fast
                                corners (built)
    ==========================  =========================================
+
+The functional constraints are resolved from both files that sign-off
+reads, ``constraints/ubr_engine.sdc`` and
+``constraints/ubr_engine_bist_select.sdc``. They therefore also carry a
+setup and a hold data check of each memory's ``A_BIST_EN`` against its
+``A_BIST_CLK``, with the multicycles that time both at the edges of a
+register path (block plan, 3.2). These pins are inside the block, so the
+chip's flat timing and any hold repair or ECO at the chip level see the
+checks only through this file. Its lines hold the slow corner's values,
+and its header lists the typical and fast ones.
 
 The models are functional-mode models without a driving cell on the ports,
 and the shift models follow the shift mode's constraints (section 5.2).
@@ -511,3 +524,13 @@ reason.
 14. The six ``A_BIST_EN`` pins are timed with the setup and hold values of
     ``A_BIST_MEN``, since the memories' Liberty and data sheets give none
     for ``A_BIST_EN`` (``runs/excerpts/eco_a_bist_en.txt``).
+15. Release 1.1 misses hold on all six ``A_BIST_EN`` checks at every
+    corner, by up to 0.584 ns at the slow corner, 0.463 ns at the typical
+    and 0.373 ns at the fast one (run 93, and the same in runs 98 and 99,
+    ``runs/excerpts/a_bist_en.txt``). Its layout was closed before
+    the checks were written, so nothing repaired the path, and its memory
+    test changes the macros' port and clock selection inside the hold
+    window that these values give. The row stands in the pending list, and
+    release 1.1's sign-off ends open. Release 1.2 keeps that layout and
+    repairs the six paths, with a hold slack of +1.717 ns at the slow
+    corner and +0.623 ns at the fast one.
