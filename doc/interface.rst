@@ -283,7 +283,10 @@ executes the write in some core cycle ``e`` (5.5), clears ``n`` of both
 slots, and issues again every table read that it makes ahead of a sample
 (the NCO words of both slots' current phases among them), because the tables
 may have been loaded since. Results presented (4.2) in cycle ``e`` or later
-count in ``n`` after the clear, and earlier ones before it.
+count in ``n`` after the clear, and earlier ones before it. The gain update
+(4.6) of the result presented in cycle ``e - 1`` is decided with ``n`` after
+the clear, so that result, though counted before the clear, makes no gain
+step.
 Samples presented from cycle ``e + 6`` on are accepted. Earlier ones are
 ignored.
 
