@@ -2,9 +2,9 @@
 .. 30_gain_update_and_retry.rst : gain update at an enable, proof retried
 .. ===========================================================================
 
-==============================================================
-Run 101: gain update at an enable, and the ECO's proof retried
-==============================================================
+=======================================================================
+Runs 101 and 102: gain update at an enable, and the ECO's proof retried
+=======================================================================
 
 The interface specification (4.7) gave the count of the results around an
 enable's execution cycle ``e`` but not the gain update of the result
@@ -22,6 +22,8 @@ or layout changed.
    101  ``5523406``  ``signoff run signoff/ubr_engine_eco.toml --only equiv``
                      on the ECO's layout of ``31a02e7``'s build, into a
                      folder of its own
+   102  ``afe18fb``  ``bash .ci/run`` in a clean clone beside the locked
+                     limits, empty environment and ``HOME``
    ===  ===========  ========================================================
 
 1 Gain update at an enable
@@ -57,3 +59,17 @@ the slow corner's clock-to-output. ``scripts/view_timing.tcl`` loads one
 corner a session, and the first clock-to-output arc of the committed
 functional views reads 1.859 ns (slow), 1.140 ns (typical) and 0.738 ns
 (fast) at its first table point.
+
+3 CI (run 102)
+==============
+
+Run 102 ran ``bash .ci/run`` at ``afe18fb`` in a clean clone beside the
+locked limits, with an empty environment and ``HOME``. It ended ``ci: 8
+passed, 0 failed`` in 618 s, its lock check passing.
+
+4 Not run
+=========
+
+No release run was made, since no RTL, constraint, script or layout
+changed after run 99. No simulation covers the sentence added to the
+interface specification (4.7).

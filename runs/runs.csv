@@ -100,3 +100,4 @@ run,record,stage_reached,result,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow_t
 99,29_select_checks.rst,release,make release at 31a02e7 in a clean clone: release 1.1 SIGNOFF FAIL on slack alone (pending A_BIST_EN hold; 14 faults caught; record 18 of 18); ECO SIGNOFF FAIL on equiv alone (104 registers undecided; 722 s); 14 faults caught; 10 views rebuilt equal; own checks pass; whole DRC deck passes on both GDS; 6917 s,0.925,0.000,0.043,0,0,35750,595051
 100,29_select_checks.rst,ci,bash .ci/run in a clean clone of 31a02e7 beside the locked limits: 8 passed; 0 failed (707 s),not timed,not timed,not timed,not run,not run,not counted,not counted
 101,30_gain_update_and_retry.rst,signoff,signoff --only equiv on the ECO layout of 31a02e7 into its own folder: equiv open (104 MAC product registers undecided; 637 s); sign-off 1.6d as before,not timed,not timed,not timed,not run,not run,not counted,not counted
+102,30_gain_update_and_retry.rst,ci,bash .ci/run in a clean clone of afe18fb beside the locked limits: 8 passed; 0 failed (618 s),not timed,not timed,not timed,not run,not run,not counted,not counted
